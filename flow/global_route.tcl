@@ -49,7 +49,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $flow_di
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [expr {round(0.46 * $dbu)}]
-set padded [padded_masters]
+set padded [concat [padded_masters] sky130_fd_sc_hd__conb_1]
 # Instances, macros and the macros' halo blockages, by the rows they cover
 set row_height [expr {round(2.72 * $dbu)}]
 set row_origin [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
