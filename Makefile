@@ -19,7 +19,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 .PHONY: help
 help:
-	@echo "Flow:   synth floorplan place cts grt route finish gds views pictures"
+	@echo "Flow:   synth floorplan place cts grt route eco finish gds views pictures"
 	@echo "Checks: ci-flow check-floorplan check-rules"
 	@echo "Tests:  model bench bench-mults signoff-function signoff-early signoff ci"
 	@echo "NUM_CORES=$(NUM_CORES) pins the thread count of every tool."
@@ -156,14 +156,19 @@ $(STAMPS)/route.hash: HASH_INPUTS = flow/detail_route.tcl $(COMMON_TCL)
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(STAMPS)/route.hash
 	$(call run_stage,flow/detail_route.tcl,10_route)
 
+$(STAMPS)/eco.hash: HASH_INPUTS = flow/eco.tcl $(COMMON_TCL)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/eco.hash
+	$(call run_stage,flow/eco.tcl,11_eco)
+
 $(STAMPS)/finish.hash: HASH_INPUTS = flow/finish.tcl $(COMMON_TCL)
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/finish.hash
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/finish.hash
 	$(call run_stage,flow/finish.tcl,final)
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route eco finish
 cts: $(FLOW_DIR)/8_cts.odb
 grt: $(FLOW_DIR)/9_grt.odb
 route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/final.odb
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,97 @@
+# Timing and electrical ECO on the routed design, with extracted parasitics
+
+source flow/common.tcl
+source rules/sbd_rules.tcl
+set ::clock_tree_built 1
+load_design $flow_dir/10_route.odb
+file mkdir $flow_dir/reports
+apply_padding
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# Parasitics
+# The platform's rules are typical. Both corners read the same SPEF, so the
+# repair keeps a margin for the slow corner's higher wire resistance.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/reports/eco_in.spef
+read_spef $flow_dir/reports/eco_in.spef
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Every cell that is already placed stays where it is. New and resized
+# cells are the only ones that detailed placement may move.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# The wires of every net on a new, resized or moved cell go, so that the
+# router connects them afresh.
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_eco.rpt
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+detailed_route -output_drc $flow_dir/reports/route_drc_eco.rpt -droute_end_iter 30 -verbose 1
+if {[check_antennas -report_file $flow_dir/reports/antenna_eco.rpt]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $flow_dir/reports/route_drc_eco_antenna.rpt -droute_end_iter 30 -verbose 1
+}
+check_antennas -report_file $flow_dir/reports/antenna_eco_final.rpt
+
+# Figures after the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/reports/eco_out.spef
+read_spef $flow_dir/reports/eco_out.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_stage 11_eco
