@@ -9,14 +9,21 @@ apply_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
-# Parasitics
-# The platform's rules are typical. Both corners read the same SPEF, so the
-# repair keeps a margin for the slow corner's higher wire resistance.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/reports/eco_in.spef
-read_spef $flow_dir/reports/eco_in.spef
+# Parasitics of each corner from the kit's extraction rules, max RC at the
+# slow corner and min RC at the fast one
+proc extract_corners {name} {
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::flow_dir/reports/${name}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow_dir/reports/${name}_$corner.spef
+    }
+}
 
+extract_corners eco_in
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -86,9 +93,7 @@ if {[check_antennas -report_file $flow_dir/reports/antenna_eco.rpt]} {
 check_antennas -report_file $flow_dir/reports/antenna_eco_final.rpt
 
 # Figures after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/reports/eco_out.spef
-read_spef $flow_dir/reports/eco_out.spef
+extract_corners eco_out
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -37,23 +37,16 @@ check() {
     summary="$summary$(printf '%-16s %s' "$key" "$state")"$'\n'
 }
 
-# The command's own verdict. OPEN means that every miss is on the pending list.
-echo "=== signoff: signoff run signoff/sbd.toml --out $OUT"
+# The command runs in the background while the project's own checks run.
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures.
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record=(--record)
 fi
-signoff run signoff/sbd.toml --out "$OUT" -j "$THREADS" "${record[@]}" > "$LOGS/signoff.log" 2>&1
-verdict=$(grep -o 'SIGNOFF [A-Z]*' "$LOGS/signoff.log" | tail -n 1)
-tail -n 40 "$LOGS/signoff.log"
-case "$verdict" in
-    "SIGNOFF PASS") passed=$((passed + 1)); state=pass ;;
-    "SIGNOFF OPEN") open=$((open + 1)); state=open ;;
-    *) failed=$((failed + 1)); state=FAIL ;;
-esac
-echo "=== signoff: ${verdict:-no verdict}"
-summary="$(printf '%-16s %s' signoff "$state")"$'\n'
+echo "=== signoff: signoff run signoff/sbd.toml --out $OUT"
+signoff run signoff/sbd.toml --out "$OUT" -j "$THREADS" "${record[@]}" > "$LOGS/signoff.log" 2>&1 &
+signoff_pid=$!
+
 check rules scripts/check_rules.sh "$FLOW_DIR/final.odb"
 check scan_shift python3 scripts/scan_shift.py "$FLOW_DIR/final.v" --whole --build "$LOGS/scan"
 check scan_shift_fault python3 scripts/scan_shift.py "$FLOW_DIR/final.v" --fault --build "$LOGS/scan_fault"
@@ -68,6 +61,18 @@ check idle_power env POWER_DB="$FLOW_DIR/final.odb" FINAL_SPEF="$FLOW_DIR/final.
     POWER_BUILD=build/power scripts/idle_power.sh
 check idle_power_fault env POWER_DB="$FLOW_DIR/final.odb" FINAL_SPEF="$FLOW_DIR/final.spef" NUM_CORES="$THREADS" \
     POWER_BUILD=build/power-fault scripts/idle_power.sh --fault
+
+# The command's own verdict. OPEN means that every miss is on the pending list.
+wait "$signoff_pid"
+verdict=$(grep -o 'SIGNOFF [A-Z]*' "$LOGS/signoff.log" | tail -n 1)
+tail -n 40 "$LOGS/signoff.log"
+case "$verdict" in
+    "SIGNOFF PASS") passed=$((passed + 1)); state=pass ;;
+    "SIGNOFF OPEN") open=$((open + 1)); state=open ;;
+    *) failed=$((failed + 1)); state=FAIL ;;
+esac
+echo "=== signoff: ${verdict:-no verdict}"
+summary="$summary$(printf '%-16s %s' signoff "$state")"$'\n'
 
 echo
 printf '%s' "$summary"
