@@ -133,3 +133,8 @@ with the same columns.
      - serious
      - None needed. The interface already defines a two-beat header, and ``sbd_loc_out`` builds the record from the tag, the channel and the five positions, sending bits 63:0 with ``loc_first`` and then bits 127:64.
      - Every bench run compares both header beats bit-exactly. Unit bench ``tb_loc_out``.
+   * - R24
+     - A macro's met4 signal pin at its bottom or top edge lies in a reserved track's keep-out (27 pins a macro at the best column offset). The plan reaches such pins from met3 inside the macro outline, but the macro's met3 obstruction starts 0.62 um from its edge, and a via3 needs 0.33 um of met4 inside the pin and 0.3 um of met3 spacing. It does not fit, so the router can reach the pin only on met4, across the keep-out, and with the track obstructed up to the edge it never converges.
+     - serious
+     - At each such pin the track's obstruction ends 2.72 um short of the macro edge, and the access wire stands on the reserved track just outside the macro. Every such track passes over a macro column, whose met4 already closes it to feedthroughs over the full height. The rule check counts these wires, so the rule's count is not zero, and the integration notes say where they are.
+     - Runs r07 (router held at about 500 markers against the obstructions) and r08; ``scripts/check_rules.sh``.

@@ -66,3 +66,10 @@ straps. One met4 track in four, at x = 0.46 + 3.68 j um from the block's west
 edge, is kept free of the block's own wires, vias and straps for the chip's
 feedthroughs. Over the two macro columns the macros' own met4 covers those
 tracks, so they are free only outside the macro outlines.
+
+Some of the macros' met4 signal pins lie within a reserved track's keep-out,
+27 pins on each macro. They can only be reached on met4, so on those tracks
+the block's wire runs up to 2.72 um beyond the macro's top or bottom edge.
+Every such track lies over a macro column and is closed to feedthroughs there
+anyway. The full-height tracks that the chip can use are those west of the
+west column, in the channel between the columns, and east of the east column.

@@ -425,16 +425,18 @@ Floorplan
 
 Utilization is taken as ``initialize_floorplan`` takes it: standard cells and
 the six macros over the core area, with the netlist as it enters placement
-(scan flops and clock gates in, taps and fill out). With 2.175 mm2 of cells and
-macros at 46% the core is 4.73 mm2, which at 3:2 gives 2,662.94 by 1,776.16 um
-inside a die of 2,683.18 by 1,797.92 um.
+(scan flops and clock gates in, taps and fill out). With 2.167 mm2 of cells and
+macros at 46% the core is 4.71 mm2, which at 3:2 gives 2,658.34 by 1,773.44 um
+inside a die of 2,678.58 by 1,795.20 um. This outline is frozen with the RTL.
 
 Data flows west to east. Fill sits along the west edge and in the channels
 beside its macros. The six macros stand in two columns of three, one slot to
-a row, with a 60 um channel between the columns and 100 um between rows. Each
-column's x position is the site-grid position that puts the fewest macro pins
-on reserved met4 tracks, and each row's top edge sits 1.1 um above a multiple
-of 6.9 um. Rank, contribution, pattern, BM and the output stages fill the east
+a row, with a 150 um channel between the columns, a 150 um strip west of them
+and 100 um between rows. The macros block met1 to met4, so every net that
+crosses a row runs through the strip or the channel, and at 60 um both
+overflowed. Each column's x position is the site-grid position that puts the
+fewest macro pins on reserved met4 tracks, and each row's top edge sits 0.8 um
+above a multiple of 6.9 um. Rank, contribution, pattern, BM and the output stages fill the east
 region. The read port is on the west edge, both output ports on the east, the
 AHB-Lite port on the south under the east region, ``clk`` and ``rst_n`` at the
 middle of the south edge and the scan ports on the north.
@@ -444,6 +446,27 @@ farthest sink 3.1 mm from the clock pin. With repeated trunk buffers every
 1,000 um on met3 and met4 at the slow corner, the insertion delay is about
 3.9 ns at the sinks, against the limit of 4.0 ns. This figure is an estimate
 from the floorplan, before any tree is built.
+
+Clock tree
+==========
+
+The tree is built by ``flow/cts.tcl`` in four levels. One ``clkbuf_16`` at each
+clock pin drives that clock's root gates, which stand in a row beside the pin,
+and a second ``clkbuf_16`` for the registers and fine-grained gates that hang
+from the free clock. Each root gate drives one ``clkbuf_16`` trunk buffer
+beside it. The tree builder then builds a tree for each trunk and for each
+fine-grained gate's clock on its own, with the root gates and trunk buffers
+held in place, because left free it moves each driver to the middle of its
+loads and took the root gates up to 2.3 mm from the pin.
+
+Built that way, the builder balances nothing between nets, so the stage
+balances them itself. Sinks are grouped under their fine-grained gate or
+register tree, and each group gets ``clkdlybuf4s`` delay cells until the middle
+of its latencies meets the latest group's. Below a fine-grained gate the delay
+cells follow the gate, so that every net from the pin to a gate's clock input
+is a clock buffer net for the layer rule. On the placed design (run r08) the
+core clock's 7,296 sinks lie between 3.88 and 4.60 ns at the slow corner, with
+135 delay cells, and the ``hclk`` sinks between 2.16 and 2.33 ns.
 
 Power grid
 ==========
