@@ -234,6 +234,15 @@ pictures: $(FLOW_DIR)/pictures/congestion.csv
 	$(PYTHON_EXE) flow/pictures.py $(FLOW_DIR)/pictures
 	@ls -l $(FLOW_DIR)/pictures/*.png
 
+# The routed layout as drawn, with the kit's layer colours
+$(FLOW_DIR)/pictures/routed.png: $(FLOW_DIR)/final.gds flow/picture_gds.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture_gds.py $< \
+		$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp $@
+
+.PHONY: picture-routed
+picture-routed: $(FLOW_DIR)/pictures/routed.png
+
 # ---------------------------------------------------------------------------
 # Checks
 

@@ -85,12 +85,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $flow_di
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $flow_dir/reports/route_drc_eco.rpt -droute_end_iter 30 -verbose 1
-if {[check_antennas -report_file $flow_dir/reports/antenna_eco.rpt]} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-    global_connect
-    detailed_route -output_drc $flow_dir/reports/route_drc_eco_antenna.rpt -droute_end_iter 30 -verbose 1
-}
-check_antennas -report_file $flow_dir/reports/antenna_eco_final.rpt
+
+# No antenna round here. A round after detailed routing reroutes the whole
+# design from its guides (52,299 markers at its first iteration in run r08),
+# so what the ECO leaves is reported and stands.
+check_antennas -report_file $flow_dir/reports/antenna_eco.rpt
 
 # Figures after the ECO
 extract_corners eco_out

@@ -17,15 +17,19 @@ r03   global placement (CI)    24       -7.227       -12047  -       -         -
 r04   detailed placement       24       +0.538       0       +0.070  -         -     0.52 mm2 placed, 46.0%
 r05   clock tree               24       -0.288       -0.288  -0.179  10,742    -     48% with the tree
 r06   detailed route (part)    24       -2.227       -14.8   -1.589  0         ~550  48% with the tree
+r07   detailed route (part)    24       -2.256       -47.0   -0.079  0         ~500  60% with the tree and decap
 ===== ======================== ======== ============ ======= ======= ========= ===== ==========================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
 :doc:`r03_scan_enable_timing`, :doc:`r04_placed_trial_24`,
-:doc:`r05_first_tree_congestion`, :doc:`r06_global_route`, and
+:doc:`r05_first_tree_congestion`, :doc:`r06_global_route`,
+:doc:`r07_route_obstructions`, :doc:`r08_flow_built_tree`, and
 :doc:`rtl_freeze` with the starting utilization and outline.
 
 In r05 the overflow is the diagnostic global route with three iterations on
 the tree built over the r04 netlist, and the slack is the tree stage's after
 repair on the r05 netlist. In
 r06 the slack is after the repair on the global-route estimate, and the DRC
-count is the detailed router's own, still iterating when recorded.
+count is the detailed router's own, still iterating when recorded. In r07
+the slack is after the repair on the global-route estimate, and the DRC count
+is the router's at iteration 27, when the run was stopped.
