@@ -156,12 +156,8 @@ $(STAMPS)/route.hash: HASH_INPUTS = flow/detail_route.tcl $(COMMON_TCL)
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(STAMPS)/route.hash
 	$(call run_stage,flow/detail_route.tcl,10_route)
 
-$(STAMPS)/eco.hash: HASH_INPUTS = flow/eco.tcl $(COMMON_TCL)
-$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/eco.hash
-	$(call run_stage,flow/eco.tcl,11_eco)
-
 $(STAMPS)/finish.hash: HASH_INPUTS = flow/finish.tcl $(COMMON_TCL)
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/finish.hash
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/finish.hash
 	$(call run_stage,flow/finish.tcl,final)
 
 .PHONY: cts grt route eco finish
@@ -170,6 +166,14 @@ grt: $(FLOW_DIR)/9_grt.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/final.odb
+
+# ECO on the routed database: timing and electrical repair with extracted
+# parasitics. It is not yet part of the chain to the final database, since
+# its first complete run has not been signed off (runs/r08).
+$(STAMPS)/eco.hash: HASH_INPUTS = flow/eco.tcl flow/eco_extract.tcl $(COMMON_TCL)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/eco.hash
+	$(call run_stage,flow/eco_extract.tcl,11_eco_extract)
+	$(call run_stage,flow/eco.tcl,11_eco)
 
 # ---------------------------------------------------------------------------
 # GDS and hand-off views
@@ -187,10 +191,10 @@ $(FLOW_DIR)/gds/klayout.lyt: $(SRAM_LEF)
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds/klayout.lyt
 	mkdir -p $(LOGS)
 	klayout -zz -rd design_name=sbd -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_INPUTS)" \
-		-rd seal_file="" -rd out_file=$@.new -rd tech_file=$(FLOW_DIR)/gds/klayout.lyt -rd layer_map="" \
+		-rd seal_file="" -rd out_file=$(FLOW_DIR)/final.new.gds -rd tech_file=$(FLOW_DIR)/gds/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 	! grep -i -E "^ *(error|warning).*(via|lef)" $(LOGS)/gds.log
-	mv $@.new $@
+	mv $(FLOW_DIR)/final.new.gds $@
 
 VIEWS := $(FLOW_DIR)/views
 VIEW_ENV := $(STAGE_ENV) FLOW_DIR=$(FLOW_DIR)

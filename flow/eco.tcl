@@ -9,42 +9,60 @@ apply_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
-# Parasitics of each corner from the kit's extraction rules, max RC at the
-# slow corner and min RC at the fast one
-proc extract_corners {name} {
-    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-    define_process_corner -ext_model_index 0 X
-    foreach {corner rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::flow_dir/reports/${name}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::flow_dir/reports/${name}_$corner.spef
-    }
+# Parasitics of each corner, extracted in a session of their own, since
+# extraction changes the router's wires, which the router then refused as
+# non-orthogonal segments (DRT-1010) in the first ECO of run r08
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/reports/eco_in_$corner.spef
 }
-
-extract_corners eco_in
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Every cell that is already placed stays where it is. New and resized
-# cells are the only ones that detailed placement may move.
+# Diodes that the route stage's antenna repair put against a padded cell
+# (five scan flops in run r08) move, with the nets they sit on.
+set padded [padded_masters]
+set padded_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $padded} {
+        set box [$inst getBBox]
+        dict set padded_edges [list [$box yMin] [$box xMin]] 1
+        dict set padded_edges [list [$box yMin] [$box xMax]] 1
+    }
+}
+set displaced {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    set box [$inst getBBox]
+    if {[dict exists $padded_edges [list [$box yMin] [$box xMax]]] ||
+        [dict exists $padded_edges [list [$box yMin] [$box xMin]]]} {
+        lappend displaced $inst
+    }
+}
+puts "eco: [llength $displaced] diodes against padded cells"
+
+# Every other cell that is already placed stays where it is. New, resized
+# and displaced cells are the only ones that detailed placement may move.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $displaced} {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# Padded cells keep their size, since a larger one grows into its padding
+# where it stands (five scan flops in the first ECO). Their loads are
+# buffered instead.
+set_dont_use $padded
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 
-set changed {}
+set changed $displaced
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -53,6 +71,12 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
         lappend changed $inst
     }
+}
+# The placer keeps a new cell out of its own padding but not out of a locked
+# neighbour's (five scan flops in the first ECO), so every new or resized
+# cell gets a site on each side.
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -90,12 +114,5 @@ detailed_route -output_drc $flow_dir/reports/route_drc_eco.rpt -droute_end_iter 
 # design from its guides (52,299 markers at its first iteration in run r08),
 # so what the ECO leaves is reported and stands.
 check_antennas -report_file $flow_dir/reports/antenna_eco.rpt
-
-# Figures after the ECO
-extract_corners eco_out
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout
 
 write_stage 11_eco

@@ -18,6 +18,7 @@ r04   detailed placement       24       +0.538       0       +0.070  -         -
 r05   clock tree               24       -0.288       -0.288  -0.179  10,742    -     48% with the tree
 r06   detailed route (part)    24       -2.227       -14.8   -1.589  0         ~550  48% with the tree
 r07   detailed route (part)    24       -2.256       -47.0   -0.079  0         ~500  60% with the tree and decap
+r08   sign-off                 24       -2.926       -3.111  -1.614  0         0     48.6% placed
 ===== ======================== ======== ============ ======= ======= ========= ===== ==========================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
@@ -32,4 +33,5 @@ repair on the r05 netlist. In
 r06 the slack is after the repair on the global-route estimate, and the DRC
 count is the detailed router's own, still iterating when recorded. In r07
 the slack is after the repair on the global-route estimate, and the DRC count
-is the router's at iteration 27, when the run was stopped.
+is the router's at iteration 27, when the run was stopped. In r08 the figures
+are sign-off's on the routed design, and hold is the shift mode's.

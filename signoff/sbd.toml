@@ -44,6 +44,12 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 11.0]
 
+# The macro's view limits its address and mask inputs to 0.04 ns of
+# transition, below what any cell drives. They are held to the SDC's limit.
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
+reason = "0.04 ns transition limit in the macro's typical view, which no sky130hd cell can drive; the SDC's 1.5 ns applies"
+
 # Scan is stitched after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -63,6 +69,39 @@ scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
 reason = "AHB-Lite releases hresetn on an hclk edge, so the SDC times it as an hclk input with the AHB budget; the slave's address-phase flops take it directly so that a transfer in the first cycle after the release is held with wait states, and the rest of the domain is released through a two-stage synchronizer"
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "dlxtn lockup latch where a scan chain passes from the clk tree to the hclk tree"
+
+# AHB-Lite
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats every transfer alike, so htrans[0] carries nothing it needs"
+
+# Register handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.ack"]
+reason = "request and acknowledge of the register handshake, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_reset_sync.q"]
+reason = "the core's reset state, read by the AHB side as the core-in-reset status bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.req_index", "u_regs.req_clear"]
+reason = "index and clear bits are held while the request is up; the core side takes them, and clears the counters, only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_data"]
+reason = "the core's read data is held while the acknowledge is up; the AHB side loads ahb_hrdata only on the synchronized acknowledge"
 
 # The rule check must fail on a met4 wire planted on a reserved track
 [[fault]]

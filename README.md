@@ -8,7 +8,7 @@ follows it. The code is the (8528, 8192) binary BCH code with t = 24 over
 GF(2^14). The block is one flat level on sky130hd with six
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 75 MHz.
 
-![Placed trial](runs/pictures/placed.png)
+![Routed layout, met1 to met5 (run r08)](runs/pictures/routed.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), what the chip must provide
@@ -21,11 +21,22 @@ in [doc/integration.rst](doc/integration.rst), and the review of the plan in
 The RTL, the bench, the model and every flow stage from synthesis to GDS and
 the hand-off views are written, and `make signoff` runs the whole sign-off
 run and the project's own checks. The design is **not signed off**. The first
-full pass has reached global routing with no overflow, and detailed routing
-was still at about 550 violations after 58 iterations (run r06). Extraction,
-GDS and the whole sign-off run on it come next. The clock
-tree misses its insertion, skew and port-register targets by a wide margin,
-and that is the main open item. Every open item stands in `signoff/pending`.
+full pass is routed with no router violation, and its GDS passes DRC and LVS
+(run r08). The whole sign-off run on it ended in SIGNOFF FAIL. Seventeen of
+its failures were pending rows that no longer failed, since removed, and the
+crossings and structure checks passed once the configuration listed the
+register handshake and the lockup latch.
+
+What stays open is a 2.9 ns setup miss on two BM endpoints, hold misses up to
+0.16 ns in function mode and 1.6 ns in shift mode, slew and capacitance on
+long nets, 27 antenna nets, the clock's pin slew and port-register window,
+and the product rules at the macro pins and on the clock nets. The clock tree
+is now built by the flow. On placement parasitics its skew was 0.69 ns, but
+after routing it is 1.01 ns, and the insertion delay is 4.82 ns against
+4.0 ns. The ECO stage (`make eco`) that repairs timing and electrical misses
+on the routed database has one complete run, which made setup worse, so it
+is not yet part of the chain to the final database. Every open item stands
+in `signoff/pending`.
 
 **RTL freeze** is declared at the RTL of commit 7038496. From here coverage (90% of
 lines and branches) runs in CI, and every later RTL change names the report,
@@ -37,24 +48,27 @@ typical-only view.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV | 13.333 ns, setup slack >= 0 | -2.227 ns on the global-route estimate, at a shift path timed at the function period; -0.628 ns after the tree (core reset recovery) | r06 | open |
-| Hold, slow and fast corners | >= 0 | -1.589 ns at a macro data pin on the global-route estimate | r06 | open |
-| Codeword interval | <= 2,700 cycles | 2,670 cycles | CI `signoff-function`, bench run `workload` | met on RTL |
-| Chase time, 32 patterns | <= 2,700 cycles | 2,406 cycles at 24 multipliers | CI `signoff-function`, bench run `workload` | met on RTL |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV | 13.333 ns, setup slack >= 0 | -2.926 ns on 2 of 15,164 endpoints (BM `gamma` to `delta`), sign-off, extracted | r08 | open |
+| Hold, every corner | >= 0 | -0.118 to -0.162 ns in function mode (up to 27 endpoints, macro capture to scan-data pins); -1.614 ns in shift mode (`u_regs` request into its synchronizer) | r08 | open |
+| Codeword interval | <= 2,700 cycles | 2,670 cycles | r08 sign-off, bench run `workload` | met on RTL |
+| Chase time, 32 patterns | <= 2,700 cycles | 2,406 cycles at 24 multipliers | r08 sign-off, bench run `workload` | met on RTL |
 | BM cycles per pattern | <= 82 | 75 (24), 64 (26), 61 (34) | model `--schedule`, bench at 24/26/34 | met |
-| Cells | about 37,000 planned; ceiling 74,000 | 59,674 synthesized at 24 multipliers | r01 | planned size corrected to about 60,000 |
-| Starting utilization, aspect | 46%, about 3:2 | 45.97%, core 2,658.34 x 1,773.44 um, aspect 1.499, from 2,167,342 um2 of cells and macros | r06, `scripts/utilization.tcl` | met |
-| Insertion delay, core, macros included | <= 4.0 ns | 8.03 ns max, 6.56 ns mean (slow); 2.92 ns (fast) | r06, `scripts/clock_targets.tcl`, placement parasitics | missed |
-| Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 2.98 ns; 1.51 ns (slow) | r06, `scripts/clock_targets.tcl` | missed |
-| Global-route overflow | 0 before detailed routing | 0 | r06 | met |
-| Router violations | 0 | about 550 after 58 iterations, not converging | r06 | open |
-| Static IR drop | <= 3% per rail | not run | - | open |
+| Bench on the final netlist | passes | 15 of 15 runs | r08 sign-off `gatesim` | met |
+| Cells | about 37,000 planned; ceiling 74,000 | 59,790 synthesized, 68,510 placed with the tree, repair and diodes | r08 | planned size corrected to about 60,000 |
+| Starting utilization, aspect | 46%, about 3:2 | 45.97%, core 2,658.34 x 1,773.44 um, aspect 1.499, from 2,167,342 um2 of cells and macros | r08, `scripts/utilization.tcl` | met |
+| Insertion delay, core, macros included | <= 4.0 ns | 4.82 ns max, 4.35 ns mean (slow, typical extraction); 2.00 ns (fast) | r08, `scripts/clock_targets.tcl` | missed |
+| Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 1.01 ns; 0.47 ns (slow, typical extraction); sign-off 0.51 ns against its 0.5 ns | r08 | missed |
+| Clock-pin slew at typical | <= 150 ps (sign-off) | 591 ps on 100 of 7,383 pins | r08 | open |
+| Router violations | 0 | 0 | r08 | met |
+| DRC, LVS | clean | clean (macros as black boxes) | r08 sign-off | met |
+| Antenna | no net over the ratio | 27 nets after two repair rounds | r08 | open |
+| Static IR drop | <= 3% per rail | 0.045% (0.82 mV), ideal supplies at the met5 pins; the macros' power is an estimate | r08 sign-off | met as an estimate |
 | Idle power | <= 15% of full load | 5.92% (2.13 mW against 35.91 mW), gate-level workload on the tree's netlist, placement parasitics (estimate) | r06, `scripts/idle_power.sh` | met as an estimate |
-| Rule counts | 0 each | reserved met4 0 outside macros, padding 0, clock layers not yet routed | r04 | met at placement |
-| Scan | 8 chains balanced to one flop | 922 to 923 shift cycles on each of 8 chains, every SCE on `scan_en` | CI `scan-shift` on the stitched database | met at placement |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | CI `signoff-function` | met |
-| Coverage | 90% of lines and branches | passes | CI `signoff-function` | met |
-| Sign-off | SIGNOFF PASS | function group and early checks pass; no whole run yet | CI | open |
+| Rule counts | 0 each | reserved met4 317 shapes at macro pins (review R24), padding 7 cells beside diodes, clock layers 564 segments off met3 and met4 | r08, `scripts/check_rules.sh` | open |
+| Scan | 8 chains balanced to one flop | 922 to 923 shift cycles on each of 8 chains of the final netlist, every SCE on `scan_en` | r08, `scripts/scan_shift.py` | met |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r08 sign-off | met |
+| Coverage | 90% of lines and branches | passes | r08 sign-off | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL; every miss is listed in `signoff/pending` | r08 | open |
 
 ### Known weaknesses
 
@@ -69,6 +83,11 @@ These were found while the checks were written or run, and stand until fixed:
 * The clock target check measures skew as the spread of late arrivals; STA's late-maximum minus early-minimum is larger (2.39 against 1.86 ns on the r05 tree).
 * The idle power figure counts no glitch power, and until the final database exists it rests on placement parasitics.
 * Unit benches reach into the design by hierarchical names.
+* The clock stage balances its delay cells on placement parasitics. After routing, with the flow's typical extraction, the slow corner's skew is 1.01 ns against 0.69 ns before, and 100 clock pins see more than 150 ps of slew at the typical corner.
+* Antenna repair after detailed routing reroutes the whole design in every round (about 35 minutes each), and two rounds leave 27 nets over the ratio.
+* The ECO stage's rerouted nets took detours, and setup got worse (-3.447 against -2.335 ns on the flow's typical extraction), so the final database is finished from the routed database without it.
+* The rule check fails on the clean design, so sign-off's `[[fault]]` with the planted wire cannot show that the check catches it.
+* The idle power figure of the table rests on the r06 tree database with placement parasitics; the same check on the r08 final database is recorded in runs/r08 where it ran.
 
 ## Test command
 
@@ -86,11 +105,15 @@ placement, and the floorplan and scan target check. It ends with a line
 `make signoff` builds the routed design, the GDS and the views, then runs
 `signoff run signoff/sbd.toml` whole and the project's own checks (rule
 counts, scan shift on the final netlist, four-state reset, clock targets,
-starting utilization, idle power), each beside its fault run.
+starting utilization, idle power), each beside its fault run, with the
+command running in the background. `SIGNOFF_RECORD=1 make signoff` also
+renews `runs/signoff.csv`. `make eco` runs the ECO stage on the routed
+database; it writes `build/flow/11_eco.odb` and is not yet part of the chain
+to `final.odb`.
 
 ## Hand-off views
 
-`make views` writes them to `build/flow/views/` from the routed database:
+`make views` writes them to `build/flow/views/` from the final database (all seven built in run r08):
 
 | File | Contents |
 |---|---|
