@@ -173,4 +173,19 @@ those diodes and extracts in a session of its own. Its third run inserted
 and left 65 antenna nets. Finished the same way, that database read
 -3.447 ns of setup on the flow's typical extraction, against -2.335 ns
 without the ECO. Its worst path passes a ``nand2_2`` of 3.86 ns on one of the
-rerouted nets. So the ECO is not in the chain to the final database yet.
+rerouted nets. The sign-off run on that database (same configuration as the
+committed one) agreed:
+
+.. code-block:: text
+
+                     without ECO          with ECO
+   setup, func, ss   -2.926 ns, 2 ends    -4.426 ns, 8 ends
+   hold, func, tt    -0.162 ns, 23 ends   -0.062 ns, 1 end
+   hold, shift, ss   -1.614 ns, 49 ends   -1.564 ns, 40 ends
+   slew over, ss     465 pins, 4.17 ns    306 pins, 5.90 ns
+   antenna nets      27                   65
+
+The hold repair works, but the reroute lengthens setup paths and long nets,
+so the ECO is not in the chain to the final database yet. Its next version
+should keep the repaired nets on their global routes and repair antennas on
+the nets it touched only.

@@ -24,7 +24,8 @@ r08   sign-off                 24       -2.926       -3.111  -1.614  0         0
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
 :doc:`r03_scan_enable_timing`, :doc:`r04_placed_trial_24`,
 :doc:`r05_first_tree_congestion`, :doc:`r06_global_route`,
-:doc:`r07_route_obstructions`, :doc:`r08_flow_built_tree`, and
+:doc:`r07_route_obstructions`, :doc:`r08_flow_built_tree` with
+:doc:`r08_worst_paths`, and
 :doc:`rtl_freeze` with the starting utilization and outline.
 
 In r05 the overflow is the diagnostic global route with three iterations on
