@@ -143,8 +143,10 @@ The project's own checks on the same final database:
    clock_targets  slow: 4.819 ns max, 4.347 ns mean, skew 1.013 ns, port registers +0.472 ns   FAIL
                   fast: 1.998 ns max, skew 0.539 ns, port registers +0.288 ns   PASS
    utilization    45.97%, aspect 1.499 (on the scan database)            PASS
+   idle_power     4.08% of full load (1.653 mW against 40.515 mW)        PASS
 
-Each fault run failed as it must. The padding misses are antenna diodes that
+The fault runs of scan shift, reset, clock targets and utilization failed as
+they must; the idle-power fault run was not repeated on this database. The padding misses are antenna diodes that
 the route stage put against scan flops. The clock-layer misses are segments
 of the trunk nets that the detailed router laid on met1 and met2 beside the
 gates' pins; the global router keeps clock nets on met3 and met4, the

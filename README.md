@@ -63,7 +63,7 @@ typical-only view.
 | DRC, LVS | clean | clean (macros as black boxes) | r08 sign-off | met |
 | Antenna | no net over the ratio | 27 nets after two repair rounds | r08 | open |
 | Static IR drop | <= 3% per rail | 0.045% (0.82 mV), ideal supplies at the met5 pins; the macros' power is an estimate | r08 sign-off | met as an estimate |
-| Idle power | <= 15% of full load | 5.92% (2.13 mW against 35.91 mW), gate-level workload on the tree's netlist, placement parasitics (estimate) | r06, `scripts/idle_power.sh` | met as an estimate |
+| Idle power | <= 15% of full load | 4.08% (1.653 mW against 40.515 mW of standard cells), gate-level workload on the final netlist with the flow's typical extraction; no glitch power | r08, `scripts/idle_power.sh` | met |
 | Rule counts | 0 each | reserved met4 317 shapes at macro pins (review R24), padding 7 cells beside diodes, clock layers 564 segments off met3 and met4 | r08, `scripts/check_rules.sh` | open |
 | Scan | 8 chains balanced to one flop | 922 to 923 shift cycles on each of 8 chains of the final netlist, every SCE on `scan_en` | r08, `scripts/scan_shift.py` | met |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r08 sign-off | met |
@@ -81,13 +81,12 @@ These were found while the checks were written or run, and stand until fixed:
 * The four-state reset check simulates the RTL after Yosys `proc`, not the RTL itself, because Icarus cannot read it; its multiplexers give X where an `if` would not.
 * The scan shift check simulates with unit delays (`UNIT_DELAY=#1`), since zero delay raced between clock branches of different depth.
 * The clock target check measures skew as the spread of late arrivals; STA's late-maximum minus early-minimum is larger (2.39 against 1.86 ns on the r05 tree).
-* The idle power figure counts no glitch power, and until the final database exists it rests on placement parasitics.
+* The idle power figure counts no glitch power.
 * Unit benches reach into the design by hierarchical names.
 * The clock stage balances its delay cells on placement parasitics. After routing, with the flow's typical extraction, the slow corner's skew is 1.01 ns against 0.69 ns before, and 100 clock pins see more than 150 ps of slew at the typical corner.
 * Antenna repair after detailed routing reroutes the whole design in every round (about 35 minutes each), and two rounds leave 27 nets over the ratio.
 * The ECO stage's rerouted nets took detours, and setup got worse (-3.447 against -2.335 ns on the flow's typical extraction), so the final database is finished from the routed database without it.
 * The rule check fails on the clean design, so sign-off's `[[fault]]` with the planted wire cannot show that the check catches it.
-* The idle power figure of the table rests on the r06 tree database with placement parasitics; the same check on the r08 final database is recorded in runs/r08 where it ran.
 
 ## Test command
 
