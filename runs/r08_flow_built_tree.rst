@@ -3,7 +3,9 @@ r08: a flow-built clock tree, and routing to the end
 =====================================================
 
 The placed database of r07 with a new clock-tree stage (commit b2eb91f) and
-the reserved-track obstructions shortened at macro pins, eight threads.
+the reserved-track obstructions shortened at macro pins, eight threads. The
+stages of commit 6dadaa7 build the same design from a clean checkout, with
+the final database finished from the routed one.
 
 Why the tree was deep
 =====================

@@ -42,7 +42,8 @@ in `signoff/pending`.
 lines and branches) runs in CI, and every later RTL change names the report,
 review row or failing test that needs it.
 
-Targets against what has been measured. A figure without extracted
+Targets against what has been measured. Run r08 is the design that the flow
+of commit 6dadaa7 builds. A figure without extracted
 parasitics is an estimate, and so is every figure that rests on the SRAMs'
 typical-only view.
 
