@@ -147,8 +147,9 @@ The project's own checks on the same final database:
    utilization    45.97%, aspect 1.499 (on the scan database)            PASS
    idle_power     4.08% of full load (1.653 mW against 40.515 mW)        PASS
 
-The fault runs of scan shift, reset, clock targets and utilization failed as
-they must; the idle-power fault run was not repeated on this database. The padding misses are antenna diodes that
+The fault runs of scan shift, reset, clock targets, utilization and idle
+power failed as they must (idle power at 26.85% with every root gate held
+open). The padding misses are antenna diodes that
 the route stage put against scan flops. The clock-layer misses are segments
 of the trunk nets that the detailed router laid on met1 and met2 beside the
 gates' pins; the global router keeps clock nets on met3 and met4, the
