@@ -86,7 +86,7 @@ These were found while the checks were written or run, and stand until fixed:
 * Unit benches reach into the design by hierarchical names.
 * The clock stage balances its delay cells on placement parasitics. After routing, with the flow's typical extraction, the slow corner's skew is 1.01 ns against 0.69 ns before, and 100 clock pins see more than 150 ps of slew at the typical corner.
 * Antenna repair after detailed routing reroutes the whole design in every round (about 35 minutes each), and two rounds leave 27 nets over the ratio.
-* The ECO stage's rerouted nets took detours, and setup got worse (-3.447 against -2.335 ns on the flow's typical extraction), so the final database is finished from the routed database without it.
+* After the ECO stage's reroute of 882 nets, setup was worse (-3.447 against -2.335 ns on the flow's typical extraction, -4.426 against -2.926 ns at sign-off), so the final database is finished from the routed database without it.
 * The rule check fails on the clean design, so sign-off's `[[fault]]` with the planted wire cannot show that the check catches it.
 
 ## Test command
