@@ -74,29 +74,64 @@ foreach mterm [$master getMTerms] {
 
 # Pins of a macro at x whose met4 stub touches a reserved track's keep-out.
 # In R0 and its mirrors a pin on the north or south edge is reached by a
-# vertical stub at its own x. Turned, a pin on the west or east edge is
-# reached by a horizontal stub of up to stub_length beyond the outline.
+# vertical stub at its own x, taken as 0.9 um long. Turned, every pin of the
+# west or east edge is reached at one x, by a via on the pin or a stub to the
+# first met4 track beyond the edge (macro_pin_stub).
 set stub_length 0.9
 proc stub_count {orient x} {
     global met4_pins macro_width macro_height stub_length
     set count 0
+    set stubs [list -1 [macro_pin_stub $x -1] 1 [macro_pin_stub [expr {$x + $macro_height}] 1]]
     foreach pin $met4_pins {
         lassign $pin x1 y1 x2 y2
         switch $orient {
             R0 - MX {set span [list [expr {$x + $x1}] [expr {$x + $x2}]]}
             MY - R180 {set span [list [expr {$x + $macro_width - $x2}] [expr {$x + $macro_width - $x1}]]}
-            R90 - MYR90 {set west [expr {$y2 >= $macro_height}]}
-            R270 - MXR90 {set west [expr {$y1 <= 0}]}
-        }
-        if {$orient in {R90 MYR90 R270 MXR90}} {
-            set span [expr {$west ? [list [expr {$x - $stub_length}] $x]
-                : [list [expr {$x + $macro_height}] [expr {$x + $macro_height + $stub_length}]]}]
+            R90 - MYR90 {set span [dict get $stubs [expr {$y2 >= $macro_height ? -1 : 1}]]}
+            R270 - MXR90 {set span [dict get $stubs [expr {$y1 <= 0 ? -1 : 1}]]}
         }
         if {[on_reserved_track {*}$span]} {
             incr count
         }
     }
     return $count
+}
+
+# Via room at the pin edges
+# The via onto a pin must land on a met4 track, or halfway between two, close
+# enough to the edge that its met3 stays clear of the macro's own met3: both
+# pin edges carry a met3 obstruction 0.62 um inside along their whole length.
+# In run r10 the west edges lay on such a place and routed clean. The nearest
+# places inside the east edges lay 0.24 um (track) and 0.70 um (half track)
+# inside, where the via's met3 would come 0.19 um or less from that
+# obstruction, so the router reached each pin at the half track with met4
+# alone, 0.23 um from the macro's met4 fingers between the pins: 1,128
+# markers at the east edges. Each edge's deepest legal place is its met3
+# clearance less met3 spacing, the via's met3 and one grid step (0.12 um). The macro is
+# 0.24 um (mod 0.46) wider than the places' period, so both edges lie 0.12 um
+# outside a place.
+set met3_layer [[ord::get_db_tech] findLayer met3]
+set met3_spacing [expr {[$met3_layer getSpacing] / double($dbu)}]
+set edge_room {}
+foreach {side near} {1 0 -1 1} {
+    # side 1: east edge, the master's y = 0; side -1: west edge, y = height
+    set gap 5.0
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne $met3_layer} continue
+        set y1 [expr {[$box yMin] / double($dbu)}]
+        set y2 [expr {[$box yMax] / double($dbu)}]
+        set distance [expr {$near ? $macro_height - $y2 : $y1}]
+        set gap [expr {min($gap, $distance)}]
+    }
+    # with one grid step (0.01 um) to spare, so that rounding never decides
+    dict set edge_room $side [expr {$gap - $met3_spacing - $via3_met3_half - 0.01}]
+    puts [format "%s edge: macro met3 %.2f um inside, via places up to %.2f um inside" \
+        [expr {$side > 0 ? "east" : "west"}] $gap [dict get $edge_room $side]]
+}
+proc access_ok {x} {
+    global macro_height edge_room
+    return [expr {[edge_track_depth [expr {$x + $macro_height}] 1] <= [dict get $edge_room 1] + 1e-6
+        && [edge_track_depth $x -1] <= [dict get $edge_room -1] + 1e-6}]
 }
 
 # Stub counts over one track period, on the site grid, for each orientation
@@ -109,11 +144,20 @@ puts [format "  %-6s %s" "" [join [lmap offset $offsets {format %5.2f $offset}] 
 foreach orient {R0 MY R90 R270} {
     puts [format "  %-6s %s" $orient [join [lmap offset $offsets {format %5d [stub_count $orient $offset]}] " "]]
 }
+# R90 x (mod 3.68, 0.01 um steps) with no stub on a reserved track and a via
+# place within reach at both pin edges
+set legal {}
+for {set step 0} {$step < 368} {incr step} {
+    set x [expr {$step * 0.01}]
+    if {[stub_count R90 $x] == 0 && [access_ok $x]} {
+        lappend legal [format %.2f $x]
+    }
+}
+puts "R90 x (mod $reserved_track_pitch um) with no stub on a reserved track and via room at both pin edges: $legal"
 
 # Column positions: the fill strip, then three columns with a channel of at
-# least 150 um after each of the first two. Only an x 1.84 um (mod 3.68) from
-# the die edge keeps both stubs of a column off the reserved tracks, with
-# 0.93 um of room.
+# least 150 um after each of the first two, each at an x from the legal list
+# above. The site grid does not bind a macro.
 set fill_area 0.0
 foreach inst [$block getInsts] {
     if {[string match u_fill/* [$inst getName]]} {
@@ -123,15 +167,10 @@ foreach inst [$block getInsts] {
 }
 proc stub_room {x} {
     global macro_height reserved_track_offset reserved_track_pitch reserved_track_keepout
-    set room {}
-    foreach edge [list $x [expr {$x + $macro_height}]] side {-1 1} {
-        set phase [expr {fmod($edge - $reserved_track_offset, $reserved_track_pitch)}]
-        if {$side < 0} {
-            lappend room [expr {$phase - $reserved_track_keepout}]
-        } else {
-            lappend room [expr {$reserved_track_pitch - $reserved_track_keepout - $phase}]
-        }
-    }
+    set west [lindex [macro_pin_stub $x -1] 0]
+    set east [lindex [macro_pin_stub [expr {$x + $macro_height}] 1] 1]
+    set room [list [expr {fmod($west - $reserved_track_offset, $reserved_track_pitch) - $reserved_track_keepout}] \
+        [expr {$reserved_track_pitch - $reserved_track_keepout - fmod($east - $reserved_track_offset, $reserved_track_pitch)}]]
     return [tcl::mathfunc::min {*}$room]
 }
 set channel 150.0
@@ -150,11 +189,11 @@ proc gcell_offset {edge} {
 set column_x {}
 set nominal [expr {$margin_x + $fill_strip}]
 for {set column 0} {$column < 3} {incr column} {
-    set start [expr {round($nominal / $site_width) * $site_width}]
+    set start [expr {round($nominal / 0.01) * 0.01}]
     set best {}
-    for {set step 0} {$step < 121} {incr step} {
-        set x [expr {$start + $step * $site_width}]
-        if {[stub_count R90 $x] != 0} continue
+    for {set step 0} {$step < 5520} {incr step} {
+        set x [expr {round(($start + $step * 0.01) * 100) / 100.0}]
+        if {[stub_count R90 $x] != 0 || ![access_ok $x]} continue
         set cost [list [expr {max([gcell_offset $x], [gcell_offset [expr {$x + $macro_height}]])}] [expr {abs($step)}]]
         if {$best eq "" || [lindex $cost 0] < [lindex $best 1 0] - 1e-6
             || abs([lindex $cost 0] - [lindex $best 1 0]) < 1e-6 && [lindex $cost 1] < [lindex $best 1 1]} {
@@ -166,8 +205,9 @@ for {set column 0} {$column < 3} {incr column} {
     }
     set x [lindex $best 0]
     lappend column_x $x
-    puts [format "column %d at x %.2f um, stubs up to %.2f um clear of the reserved tracks, edges %.2f and %.2f um from routing-cell boundaries" \
-        $column $x [stub_room $x] [gcell_offset $x] [gcell_offset [expr {$x + $macro_height}]]]
+    puts [format "column %d at x %.2f um, stubs up to %.2f um clear of the reserved tracks, via places %.2f and %.2f um inside the west and east edges, edges %.2f and %.2f um from routing-cell boundaries" \
+        $column $x [stub_room $x] [edge_track_depth $x -1] [edge_track_depth [expr {$x + $macro_height}] 1] \
+        [gcell_offset $x] [gcell_offset [expr {$x + $macro_height}]]]
     set nominal [expr {$x + $macro_height + $channel}]
 }
 
@@ -181,19 +221,33 @@ for {set column 0} {$column < 3} {incr column} {
 set strap_period 25.84
 set pair_pitch [expr {32 * $strap_period}]
 set edge_gap [expr {($core_height - $macro_width - $pair_pitch) / 2}]
+# Every north and south macro edge sits 0.3 to 2 um above a routing-cell
+# boundary. In run r10 the upper macros' north edges lay 0.45 um below one,
+# so their met3 pins sat wholly in a cell that the macro nearly fills, whose
+# vertical capacity the router took as zero: all 13 overflowed edges lay
+# there. The lower macros' edges, 0.67 um above a boundary, overflowed none.
+proc above_boundary {edge} {
+    return [expr {fmod($edge, $::gcell)}]
+}
 set start [expr {round(($margin_y + $edge_gap - 0.15) / 0.68)}]
 set best {}
-for {set step -15} {$step < 15} {incr step} {
+for {set step -40} {$step < 40} {incr step} {
     set y [expr {($start + $step) * 0.68 + 0.15}]
-    set cost [expr {max([gcell_offset $y], [gcell_offset [expr {$y + $pair_pitch}]])}]
-    if {$best eq "" || $cost < [lindex $best 1] - 1e-6} {
-        set best [list $y $cost]
+    set phases [lmap edge [list $y [expr {$y + $macro_width}] [expr {$y + $pair_pitch}] \
+        [expr {$y + $pair_pitch + $macro_width}]] {above_boundary $edge}]
+    if {[tcl::mathfunc::min {*}$phases] < 0.3 || [tcl::mathfunc::max {*}$phases] > 2.0} continue
+    set cost [list [tcl::mathfunc::max {*}$phases] [expr {abs($step)}]]
+    if {$best eq "" || [lindex $cost 1] < [lindex $best 1 1]} {
+        set best [list $y $cost $phases]
     }
+}
+if {$best eq ""} {
+    error "no macro row position puts every north and south edge 0.3 to 2 um above a routing-cell boundary"
 }
 set row_y [list [lindex $best 0] [expr {[lindex $best 0] + $pair_pitch}]]
 set row_y [lmap y $row_y {expr {round($y * 1000) / 1000.0}}]
-puts [format "macro rows at y %s um, %.1f um between them, edges %.2f um or less from routing-cell boundaries" \
-    [join $row_y " and "] [expr {$pair_pitch - $macro_width}] [lindex $best 1]]
+puts [format "macro rows at y %s um, %.1f um between them, edges %s um above routing-cell boundaries" \
+    [join $row_y " and "] [expr {$pair_pitch - $macro_width}] [lmap phase [lindex $best 2] {format %.2f $phase}]]
 
 # Each macro gets a 10 um halo, a placement blockage that keeps cells clear
 # of its pin edges from global placement on.

@@ -37,9 +37,26 @@ proc clock_root {net} {
 }
 
 # A synchronizer's first stage takes its D from a tie, a port or a flop on
-# the other clock. A chain must not end there.
+# the other clock, also through buffers and inverters that placement added
+# (in run r10 a buffer stood before u_front_view_sync.meta[1], which then
+# ended a segment ahead of a lockup latch). No chain segment may end there:
+# neither a chain's last flop nor the last flop before a lockup latch.
 proc first_stage {inst} {
     set driver [driver_of [[$inst findITerm D] getNet]]
+    while {$driver ne "" && [regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} \
+            [[[$driver getInst] getMaster] getName]]} {
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq ""} {
+            return 1
+        }
+        set driver [driver_of $input]
+    }
     if {$driver eq ""} {
         return 1
     }
@@ -82,9 +99,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # Move a first stage away from the end of the chain
-    for {set turn 0} {$turn < [llength $members] && [first_stage [lindex $members end 3]]} {incr turn} {
-        set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+    # Move a first stage away from the end of each segment: the run of flops
+    # on one clock that ends the chain or precedes a lockup latch
+    set segments {}
+    foreach member $members {
+        if {[llength $segments] && [lindex $segments end 0 4] eq [lindex $member 4]} {
+            lset segments end [concat [lindex $segments end] [list $member]]
+        } else {
+            lappend segments [list $member]
+        }
+    }
+    set members {}
+    foreach segment $segments {
+        for {set turn 0} {$turn < [llength $segment] && [first_stage [lindex $segment end 3]]} {incr turn} {
+            set segment [linsert [lrange $segment 0 end-1] 0 [lindex $segment end]]
+        }
+        if {[first_stage [lindex $segment end 3]]} {
+            error "every flop of a [lindex $segment end 4] segment is a synchronizer's first stage"
+        }
+        lappend members {*}$segment
     }
 
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -15,6 +15,42 @@ proc on_reserved_track {x1 x2} {
     return [expr {$centre - $::reserved_track_keepout < $x2}]
 }
 
+# Pin access at a turned macro's west and east edges
+# The router reaches a macro's met4 pin with a via down to met3 (M3M4_PR) on
+# a met4 track, or runs met4 out to the first track beyond the edge and drops
+# there. These are the platform's met4 tracks and that via's half sizes.
+set met4_track_offset 0.46
+set met4_track_pitch 0.92
+set via3_met4_half 0.165
+set via3_met3_half 0.19
+
+# The x span of met4 beyond an edge at x that such a stub can take: side 1
+# for an east edge, -1 for a west edge
+proc macro_pin_stub {edge side} {
+    set o $::met4_track_offset
+    set p $::met4_track_pitch
+    if {$side > 0} {
+        set track [expr {$o + ceil(($edge - $o) / $p - 1e-6) * $p}]
+        return [list $edge [expr {$track + $::via3_met4_half}]]
+    }
+    set track [expr {$o + floor(($edge - $o) / $p + 1e-6) * $p}]
+    return [list [expr {$track - $::via3_met4_half}] $edge]
+}
+
+# How far inside an edge at x the first place for such a via lies (um). The
+# router also places pin vias halfway between met4 tracks (run r10, on the
+# west edges), so the places repeat every half pitch.
+proc edge_track_depth {edge side} {
+    set o $::met4_track_offset
+    set p [expr {$::met4_track_pitch / 2.0}]
+    if {$side > 0} {
+        set place [expr {$o + floor(($edge - $o) / $p + 1e-6) * $p}]
+        return [expr {max(0.0, $edge - $place)}]
+    }
+    set place [expr {$o + ceil(($edge - $o) / $p - 1e-6) * $p}]
+    return [expr {max(0.0, $place - $edge)}]
+}
+
 # Placement padding
 # Scan flops, 4-input muxes and 3-input XOR cells get one site on each side.
 set padded_patterns {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*}
