@@ -71,3 +71,56 @@ proc write_stage {name} {
     write_db $::flow_dir/$name.odb
     puts "wrote $::flow_dir/$name.odb"
 }
+
+# Diodes against padded cells
+# The antenna repair's own placement search does not see padding. A diode
+# that abuts a padded cell (or a tie cell) moves, with every other cell
+# locked, before the router connects it. Used after each antenna repair.
+proc move_diodes_off_padded {diode_master} {
+    set block [ord::get_db_block]
+    set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+    set padded [concat [padded_masters] sky130_fd_sc_hd__conb_1]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst [expr {$master in $padded}] \
+            [expr {$master eq $diode_master}]]
+    }
+    set diodes {}
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set i 1} {$i < [llength $cells]} {incr i} {
+            lassign [lindex $cells [expr {$i - 1}]] left_x1 left_x2 left left_padded left_diode
+            lassign [lindex $cells $i] x1 x2 right right_padded right_diode
+            if {$x1 - $left_x2 >= $site} continue
+            if {$left_diode && $right_padded} {
+                dict set diodes [$left getName] $left
+            } elseif {$right_diode && $left_padded} {
+                dict set diodes [$right getName] $right
+            }
+        }
+    }
+    puts "diodes against padded cells after antenna repair: [dict size $diodes]"
+    if {[dict size $diodes] == 0} {
+        return
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $diodes [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst [dict values $diodes] {
+        dpl::set_padding_inst $inst 1 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [dict values $diodes] {
+        dpl::set_padding_inst $inst 0 0
+    }
+}

@@ -58,55 +58,7 @@ set_placement_padding -masters $diode_master -left 1 -right 1
 if {[check_antennas -report_file $flow_dir/reports/antenna_route.rpt]} {
     repair_antennas $diode_master -iterations 1 -ratio_margin 10
 
-    # Diodes against padded cells
-    # The repair's own placement search does not see padding. Such a diode
-    # moves, with every other cell locked, before the router connects it.
-    set dbu [$block getDbUnitsPerMicron]
-    set site [expr {round(0.46 * $dbu)}]
-    set padded [concat [padded_masters] sky130_fd_sc_hd__conb_1]
-    set rows {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst [expr {$master in $padded}] \
-            [expr {$master eq $diode_master}]]
-    }
-    set diodes {}
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        for {set i 1} {$i < [llength $cells]} {incr i} {
-            lassign [lindex $cells [expr {$i - 1}]] left_x1 left_x2 left left_padded left_diode
-            lassign [lindex $cells $i] x1 x2 right right_padded right_diode
-            if {$x1 - $left_x2 >= $site} continue
-            if {$left_diode && $right_padded} {
-                dict set diodes [$left getName] $left
-            } elseif {$right_diode && $left_padded} {
-                dict set diodes [$right getName] $right
-            }
-        }
-    }
-    set diodes [dict values $diodes]
-    puts "diodes against padded cells after antenna repair: [llength $diodes]"
-    if {[llength $diodes]} {
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        foreach inst $diodes {
-            dpl::set_padding_inst $inst 1 1
-        }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        foreach inst $diodes {
-            dpl::set_padding_inst $inst 0 0
-        }
-    }
+    move_diodes_off_padded $diode_master
     set_placement_padding -masters $diode_master -left 0 -right 0
     check_placement -verbose
 

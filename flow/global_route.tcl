@@ -33,8 +33,11 @@ report_tns -digits 3
 # Repair on the routed estimate
 # The margins cover what detailed routing later adds. In run r08, hold at the
 # macros' capture flops lost up to 0.16 ns between this estimate and sign-off.
+# Slew and capacitance are repaired 20% inside their limits: after routing,
+# sign-off found 223 slew and 27 capacitance misses where this estimate had
+# 107 and 1 before repair (run r10).
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair.rpt
@@ -48,7 +51,18 @@ global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin 0.2
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# Repair after hold
+# The hold buffers cost 0.54 ns of setup on the estimate, and in run r10 no
+# repair followed them: the worst slew at sign-off was a hold buffer's long
+# net into a capture flop's scan input. Slew, capacitance and setup are
+# repaired once more on the routed estimate, keeping every buffer in place.
 estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -repair_tns 100
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair2.rpt
 
 # Timing on the repaired routes
 # After the trunk nets are routed again below, the session holds their routes
@@ -61,11 +75,20 @@ report_checks -path_delay max -corner slow -group_path_count 3 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Antennas
-# Repaired on the guides, five rounds placed 4,062 diodes, but the repair's
-# incremental routing of their nets then stopped on the remaining overflow
-# (GRT-0232, twice in run r10, also with congestion allowed). Antennas are
-# repaired after detailed routing, in one round.
+# Antennas on the guides
+# In run r10 this repair placed 4,062 diodes and then stopped in its own
+# incremental route on the remaining overflow (GRT-0232), so that run left
+# antennas to one round after detailed routing (133 nets stayed over). The
+# repair now routes its diodes with congestion allowed, and its diodes move
+# off padded cells before decap fills the rows.
+set diode_master sky130_fd_sc_hd__diode_2
+set_placement_padding -masters $diode_master -left 1 -right 1
+repair_antennas $diode_master -iterations 5 -ratio_margin 30 -allow_congestion
+global_route -start_incremental -allow_congestion
+move_diodes_off_padded $diode_master
+global_route -end_incremental -allow_congestion
+set_placement_padding -masters $diode_master -left 0 -right 0
+check_antennas -report_file $flow_dir/reports/antenna_grt.rpt
 
 # Decap
 # Decap cells go in ahead of detailed routing, where the router sees them.
