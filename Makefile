@@ -332,12 +332,12 @@ ci-flow: $(FLOW_DIR)/6_2_stitch.odb
 check-floorplan: $(CHECK_DB)
 	mkdir -p $(LOGS)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-	# Fault run: one macro moved 0.1 um east must fail the pin-via check
+	# Fault run: one macro moved one site east must fail the stub check
 	if CHECK_DB=$(CHECK_DB) CHECK_FAULT=macro_shift $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(LOGS)/check_floorplan_fault.log 2>&1; then \
-		echo "the floorplan check passed a macro moved 0.1 um"; exit 1; \
+		echo "the floorplan check passed a macro moved one site"; exit 1; \
 	fi
-	grep -q "^FAIL macro_pin_vias" $(LOGS)/check_floorplan_fault.log
+	grep -q "^FAIL macro_stubs" $(LOGS)/check_floorplan_fault.log
 	grep "^FAIL" $(LOGS)/check_floorplan_fault.log
 
 # The rule check must pass on the placed design and fail on a copy of it

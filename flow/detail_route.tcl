@@ -56,7 +56,9 @@ detailed_route \
 set diode_master sky130_fd_sc_hd__diode_2
 set_placement_padding -masters $diode_master -left 1 -right 1
 if {[check_antennas -report_file $flow_dir/reports/antenna_route.rpt]} {
-    repair_antennas $diode_master -iterations 1 -ratio_margin 10
+    # Its incremental route stopped on the remaining congestion in run r11
+    # (GRT-0232), so congestion is allowed here as on the guides.
+    repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
 
     move_diodes_off_padded $diode_master
     set_placement_padding -masters $diode_master -left 0 -right 0

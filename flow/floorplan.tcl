@@ -99,24 +99,30 @@ proc stub_count {orient x} {
 
 # Via room at the pin edges
 # The via onto a pin must land on a met4 track, or halfway between two, close
-# enough to the edge that its met3 stays clear of the macro's own met3: both
-# pin edges carry a met3 obstruction 0.62 um inside along their whole length.
-# In run r10 the west edges lay on such a place and routed clean. The nearest
-# places inside the east edges lay 0.24 um (track) and 0.70 um (half track)
-# inside, where the via's met3 would come 0.19 um or less from that
-# obstruction, so the router reached each pin at the half track with met4
-# alone, 0.23 um from the macro's met4 fingers between the pins: 1,128
-# markers at the east edges. Each edge's deepest legal place is its met3
-# clearance less met3 spacing, the via's met3 and one grid step (0.12 um). The macro is
-# 0.24 um (mod 0.46) wider than the places' period, so both edges lie 0.12 um
-# outside a place.
+# enough to the edge that its met3 stays clear of the macro's own met3. The
+# router keeps 0.4 um from a macro's obstructions and other nets' pins (the
+# wide-metal spacing): in run r11 it flagged met4 0.35 um from the kit
+# abstract's fingers. With the kit's abstract, whose met3 strip lies 0.62 um
+# inside both pin edges, no x gave both edges a via place (the macro is
+# 0.24 um, mod 0.46, wider than the places' period), and the router reached
+# the pins with met4 jogs beside the fingers: 1,128 markers in run r10 and
+# 434 in r11. The flow's copy of the LEF takes that band from the GDS, where
+# met3 starts 1.36 um inside with the vssd1 ring.
 set met3_layer [[ord::get_db_tech] findLayer met3]
-set met3_spacing [expr {[$met3_layer getSpacing] / double($dbu)}]
+set wide_spacing 0.4
 set edge_room {}
 foreach {side near} {1 0 -1 1} {
     # side 1: east edge, the master's y = 0; side -1: west edge, y = height
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+    }
     set gap 5.0
-    foreach box [$master getObstructions] {
+    foreach box $boxes {
         if {[$box getTechLayer] ne $met3_layer} continue
         set y1 [expr {[$box yMin] / double($dbu)}]
         set y2 [expr {[$box yMax] / double($dbu)}]
@@ -124,7 +130,7 @@ foreach {side near} {1 0 -1 1} {
         set gap [expr {min($gap, $distance)}]
     }
     # with one grid step (0.01 um) to spare, so that rounding never decides
-    dict set edge_room $side [expr {$gap - $met3_spacing - $via3_met3_half - 0.01}]
+    dict set edge_room $side [expr {$gap - $wide_spacing - $via3_met3_half - 0.01}]
     puts [format "%s edge: macro met3 %.2f um inside, via places up to %.2f um inside" \
         [expr {$side > 0 ? "east" : "west"}] $gap [dict get $edge_room $side]]
 }
@@ -221,11 +227,14 @@ for {set column 0} {$column < 3} {incr column} {
 set strap_period 25.84
 set pair_pitch [expr {32 * $strap_period}]
 set edge_gap [expr {($core_height - $macro_width - $pair_pitch) / 2}]
-# Every north and south macro edge sits 0.3 to 2 um above a routing-cell
-# boundary. In run r10 the upper macros' north edges lay 0.45 um below one,
-# so their met3 pins sat wholly in a cell that the macro nearly fills, whose
-# vertical capacity the router took as zero: all 13 overflowed edges lay
-# there. The lower macros' edges, 0.67 um above a boundary, overflowed none.
+# Every macro's north edge, which carries port 1's met3 pins (1.06 um long),
+# sits 0.6 to 2 um above a routing-cell boundary, so that most of each pin
+# lies in a cell that is mostly outside the macro. The router assigns a pin
+# to the cell that holds most of it: with the upper macros' north edges
+# 0.45 um below a boundary (run r10) all 13 overflowed edges lay there, and
+# 0.43 um above one (run r11) 73 did, on port 1's address nets. The lower
+# macros' north edges, 0.67 um (r10) and 1.55 um (r11) above a boundary,
+# overflowed none. South edges, at 0.43 to 6.45 um, overflowed in neither.
 proc above_boundary {edge} {
     return [expr {fmod($edge, $::gcell)}]
 }
@@ -233,20 +242,21 @@ set start [expr {round(($margin_y + $edge_gap - 0.15) / 0.68)}]
 set best {}
 for {set step -40} {$step < 40} {incr step} {
     set y [expr {($start + $step) * 0.68 + 0.15}]
-    set phases [lmap edge [list $y [expr {$y + $macro_width}] [expr {$y + $pair_pitch}] \
-        [expr {$y + $pair_pitch + $macro_width}]] {above_boundary $edge}]
-    if {[tcl::mathfunc::min {*}$phases] < 0.3 || [tcl::mathfunc::max {*}$phases] > 2.0} continue
+    set phases [lmap edge [list [expr {$y + $macro_width}] [expr {$y + $pair_pitch + $macro_width}]] {
+        above_boundary $edge
+    }]
+    if {[tcl::mathfunc::min {*}$phases] < 0.6 || [tcl::mathfunc::max {*}$phases] > 2.0} continue
     set cost [list [tcl::mathfunc::max {*}$phases] [expr {abs($step)}]]
     if {$best eq "" || [lindex $cost 1] < [lindex $best 1 1]} {
         set best [list $y $cost $phases]
     }
 }
 if {$best eq ""} {
-    error "no macro row position puts every north and south edge 0.3 to 2 um above a routing-cell boundary"
+    error "no macro row position puts both north edges 0.6 to 2 um above a routing-cell boundary"
 }
 set row_y [list [lindex $best 0] [expr {[lindex $best 0] + $pair_pitch}]]
 set row_y [lmap y $row_y {expr {round($y * 1000) / 1000.0}}]
-puts [format "macro rows at y %s um, %.1f um between them, edges %s um above routing-cell boundaries" \
+puts [format "macro rows at y %s um, %.1f um between them, north edges %s um above routing-cell boundaries" \
     [join $row_y " and "] [expr {$pair_pitch - $macro_width}] [lmap phase [lindex $best 2] {format %.2f $phase}]]
 
 # Each macro gets a 10 um halo, a placement blockage that keeps cells clear

@@ -18,13 +18,14 @@ $(SRAM_LIB): $(STAMPS)/platform.hash
 	test $$(grep -c 'max_transition *: *0\.04' $@) -eq 0
 	test $$(grep -c 'max_transition' $@) -eq 1
 
-$(STAMPS)/platform.hash: HASH_INPUTS = flow/platform.mk $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef
+$(STAMPS)/platform.hash: HASH_INPUTS = flow/platform.mk flow/sram_lef.py $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	$(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/gds/$(SRAM).gds
 
 # The macro's LEF states no gate area on its inputs, so the antenna check
-# would not see the nets that end on them. The copy gives each input 0.06 um2
-# of gate, which lets the flow repair those nets.
+# would not see the nets that end on them, and its met3 and met4 obstructions
+# along the met4 pin edges are far wider than the metal of its GDS. The copy
+# gives each input 0.06 um2 of gate and takes the obstructions in that band
+# from the GDS (flow/sram_lef.py).
 $(SRAM_LEF): $(STAMPS)/platform.hash
 	mkdir -p $(@D)
-	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_KIT)/lef/$(SRAM).lef > $@
-	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@) -eq $$(grep -c 'DIRECTION INPUT' $@)
-	test $$(grep -c 'DIRECTION INPUT' $@) -gt 0
+	$(PYTHON_EXE) flow/sram_lef.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/gds/$(SRAM).gds $@
