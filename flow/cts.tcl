@@ -132,10 +132,10 @@ foreach port {clk hclk} {
 }
 
 # Root buffers
-# One clkbuf_16 at each pin drives its root gates and the free buffer. The
-# port's driving cell then sees a single input and the gates a sharp edge:
-# 0.74 ns from the pin to a root gate's output, against 0.84 ns with the
-# gates on the pin net.
+# One clkbuf_16 at each pin drives its root gates, their clones and the free
+# buffer. The port's driving cell then sees a single input and the gates a
+# sharp edge: 0.74 ns from the pin to a root gate's output, against 0.84 ns
+# with the gates on the pin net.
 set roots {}
 foreach port {clk hclk} {
     set net [[$block findBTerm $port] getNet]
@@ -146,33 +146,6 @@ foreach port {clk hclk} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $root_net
     lappend roots $buffer
-}
-
-# Trunks
-# Each root gate drives one clkbuf_16 beside it, and that buffer drives the
-# wire to the middle of the branch, where the builder's tree starts. Gates
-# and trunk buffers are held FIRM while the tree is built: the builder moves
-# the driver of every clock net it builds to the middle of its loads, which
-# took the root gates of the first tree 400 to 2,300 um away from the pin.
-set branch_nets {}
-set trunks {}
-foreach inst $heads {
-    if {![clock_gate $inst]} {
-        lappend branch_nets [[output_pin $inst] getNet]
-        continue
-    }
-    set net [[output_pin $inst] getNet]
-    lassign [$inst getLocation] x y
-    set trunk [add_cell clkbuf_16 clkbuf_trunk_[llength $trunks] $x [expr {$y + 2 * $row}]]
-    set trunk_net [add_clock_net [$net getName]_trunk]
-    move_loads [loads $net] $trunk_net
-    [$trunk findITerm A] connect $net
-    [$trunk findITerm X] connect $trunk_net
-    lappend trunks $trunk
-    lappend branch_nets $trunk_net
-}
-foreach inst [concat $roots $heads $trunks] {
-    $inst setPlacementStatus FIRM
 }
 
 # Fine gates
@@ -274,8 +247,112 @@ foreach gate $fine_gates {
 }
 puts "[llength $fine_gates] fine gates, $clones clones, $leaf_count leaf buffers"
 
+# Upper tree of the core clock
+# Under every clk root gate the stage builds the levels above the fine gates
+# itself. Registers and macro pins on the gate's net go behind leaf buffers.
+# These, the fine gates and their clones are cut into groups of at most 12
+# within 150 um, each behind a clkbuf_16 at its centre, and the groups into
+# parts of at most part_count groups within part_span. A trunk clkbuf_16 at
+# the pin drives the wire to the groups of one part. A gate drives three
+# trunks at most, so a gate with more parts gets clones beside it (same
+# master, clock, enable and scan enable).
+#
+# On the r11 placement the builder's trees under one trunk per gate had four
+# levels across the 820 x 1,150 um of the chase branch (4.518 ns at its
+# latest register), and under the rank gate a level whose two buffers each
+# drove eleven leaves across 925 x 1,428 um (0.95 ns in that stage). A
+# buffer at the far end of each trunk took 0.6 ns there, because the edge
+# arrives slow after 2 mm of wire, and 16 trunks on the chase gate alone
+# took that gate to 0.85 ns. Gates, clones and trunks are held FIRM while
+# the builder runs, since it moves the driver of every net it builds to the
+# middle of its loads (the root gates of the first tree ended 400 to
+# 2,300 um from the pin).
+set part_span 500
+set part_count 8
+set trunks {}
+set branch_nets {}
+set upper_count 0
+
+proc add_buffers {groups prefix} {
+    set result {}
+    foreach group $groups {
+        lassign [centre $group] x y
+        set buffer [add_cell clkbuf_16 ${prefix}_$::upper_count $x $y]
+        set net [add_clock_net ${prefix}_net_$::upper_count]
+        incr ::upper_count
+        move_loads [lmap item $group {lindex $item 0}] $net
+        [$buffer findITerm X] connect $net
+        lappend result [list [$buffer findITerm A] $x $y]
+    }
+    return $result
+}
+
+foreach inst $heads {
+    if {![clock_gate $inst]} {
+        lappend branch_nets [[output_pin $inst] getNet]
+        continue
+    }
+    set net [[output_pin $inst] getNet]
+    lassign [$inst getLocation] x y
+    if {[dict get $head_port $inst] ne "clk"} {
+        set trunk [add_cell clkbuf_16 clkbuf_trunk_[llength $trunks] $x [expr {$y + 2 * $row}]]
+        set trunk_net [add_clock_net [$net getName]_trunk]
+        move_loads [loads $net] $trunk_net
+        [$trunk findITerm A] connect $net
+        [$trunk findITerm X] connect $trunk_net
+        lappend trunks $trunk
+        lappend branch_nets $trunk_net
+        continue
+    }
+
+    set gate_pins {}
+    set sinks {}
+    foreach iterm [loads $net] {
+        if {[clock_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gate_pins [list $iterm {*}[location $iterm]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    set items [concat $gate_pins [add_leaves $net $sinks clkleaf]]
+    set groups [add_buffers [split_clusters $items 12 [expr {150 * $dbu}]] clkgroup]
+    set parts [split_clusters $groups $part_count [expr {$part_span * $dbu}]]
+    set index 0
+    foreach part $parts {
+        if {$index % 3 == 0} {
+            set driver $inst
+            set source $net
+            if {$index > 0} {
+                set driver [add_cell [string range [[$inst getMaster] getName] 17 end] \
+                    [$inst getName]_split[expr {$index / 3}] [expr {$x + $index * round(2.3 * $dbu)}] $y]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set source [add_clock_net [$net getName]_split[expr {$index / 3}]]
+                [output_pin $driver] connect $source
+                lappend trunks $driver
+            }
+        }
+        set trunk [add_cell clkbuf_16 clkbuf_trunk_[llength $trunks] [lindex [$driver getLocation] 0] \
+            [expr {$y + (2 + $index % 3) * $row}]]
+        set trunk_net [add_clock_net [$net getName]_trunk_$index]
+        move_loads [lmap item $part {lindex $item 0}] $trunk_net
+        [$trunk findITerm A] connect $source
+        [$trunk findITerm X] connect $trunk_net
+        lappend trunks $trunk
+        incr index
+    }
+    puts "[$inst getName]: [llength $items] leaves and gates, [llength $groups] groups, [llength $parts] trunks"
+}
+foreach inst [concat $roots $heads $trunks] {
+    $inst setPlacementStatus FIRM
+}
+
 # Tree
-# Every branch net gets a tree of its own. The builder then balances nothing
+# The builder grows a tree on each remaining branch net, which are the trunk
+# of hclk's gate and the free nets of both clocks. It balances nothing
 # between nets (with -clk_nets its balancer finds no path that starts at a
 # listed net, CTS-0179 for each sink), so the branches are balanced below.
 suppress_message CTS 179
