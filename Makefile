@@ -161,7 +161,7 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(STAMPS)/route.hash
 	$(call run_stage,flow/detail_route.tcl,10_route)
 
 $(STAMPS)/finish.hash: HASH_INPUTS = flow/finish.tcl $(COMMON_TCL)
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/finish.hash
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/finish.hash
 	$(call run_stage,flow/finish.tcl,final)
 
 .PHONY: cts grt route eco finish
@@ -172,8 +172,7 @@ eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/final.odb
 
 # ECO on the routed database: timing and electrical repair with extracted
-# parasitics. It is not yet part of the chain to the final database, since
-# its first complete run has not been signed off (runs/r08).
+# parasitics, then antenna rounds, ahead of the final database.
 $(STAMPS)/eco.hash: HASH_INPUTS = flow/eco.tcl flow/eco_extract.tcl $(COMMON_TCL)
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/eco.hash
 	$(call run_stage,flow/eco_extract.tcl,11_eco_extract)

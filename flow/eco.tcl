@@ -110,9 +110,21 @@ global_route -end_incremental -allow_congestion -congestion_report_file $flow_di
 set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $flow_dir/reports/route_drc_eco.rpt -droute_end_iter 30 -verbose 1
 
-# No antenna round here. A round after detailed routing reroutes the whole
-# design from its guides (52,299 markers at its first iteration in run r08),
-# so what the ECO leaves is reported and stands.
+# Antenna rounds
+# The route stage's single round left 29 nets over the ratio in run r13, and
+# its incremental route there took four iterations, so up to three rounds
+# follow here while nets remain.
+set diode_master sky130_fd_sc_hd__diode_2
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $flow_dir/reports/antenna_eco_$round.rpt]} break
+    set_placement_padding -masters $diode_master -left 1 -right 1
+    repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
+    move_diodes_off_padded $diode_master
+    set_placement_padding -masters $diode_master -left 0 -right 0
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $flow_dir/reports/route_drc_eco_antenna_$round.rpt -droute_end_iter 30 -verbose 1
+}
 check_antennas -report_file $flow_dir/reports/antenna_eco.rpt
 
 write_stage 11_eco
