@@ -66,6 +66,8 @@ check idle_power env POWER_DB="$FLOW_DIR/final.odb" FINAL_SPEF="$FLOW_DIR/final.
     POWER_BUILD=build/power scripts/idle_power.sh
 check idle_power_fault env POWER_DB="$FLOW_DIR/final.odb" FINAL_SPEF="$FLOW_DIR/final.spef" NUM_CORES="$THREADS" \
     POWER_BUILD=build/power-fault scripts/idle_power.sh --fault
+check macro_edges "${PYTHON_EXE:-python3}" scripts/check_macro_edges.py "$FLOW_DIR/final.gds"
+check macro_edges_fault scripts/check_macro_edges_fault.sh "$FLOW_DIR/final.gds"
 check lef "${PYTHON_EXE:-python3}" scripts/handoff/check_lef.py "$FLOW_DIR/views/sbd.lef" "$FLOW_DIR/views/sbd.gds"
 check lef_fault env PYTHON_EXE="${PYTHON_EXE:-python3}" scripts/handoff/check_lef_fault.sh "$FLOW_DIR/views/sbd.lef" \
     "$FLOW_DIR/views/sbd.gds" "$FLOW_DIR/view_checks"
