@@ -42,143 +42,88 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $displaced] diodes against padded cells"
 
+# Every other cell that is already placed stays where it is. New, resized
+# and displaced cells are the only ones that detailed placement may move.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $displaced} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 # Padded cells keep their size, since a larger one grows into its padding
 # where it stands (five scan flops in the first ECO). Their loads are
 # buffered instead.
 set_dont_use $padded
 
-# One round of repair on the routed design. Every other cell that is already
-# placed stays where it is: new, resized and displaced cells are the only
-# ones that detailed placement may move, and only the nets on them are
-# routed again.
-proc eco_round {name repair {displaced {}}} {
-    global flow_dir
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $displaced} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
 
-    global_route -start_incremental -allow_congestion
-    uplevel #0 $repair
-
-    set changed $displaced
-    foreach inst [$block getInsts] {
-        set inst_name [$inst getName]
-        if {![dict exists $before $inst_name]} {
-            lappend changed $inst
-        } elseif {[dict get $before $inst_name] ne [[$inst getMaster] getName]} {
-            $inst setPlacementStatus PLACED
-            lappend changed $inst
-        }
+set changed $displaced
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        lappend changed $inst
     }
-    # The placer keeps a new cell out of its own padding but not out of a
-    # locked neighbour's (five scan flops in the first ECO), so every new or
-    # resized cell gets a site on each side.
-    foreach inst $changed {
-        dpl::set_padding_inst $inst 1 1
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-    global_connect
-
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco $name: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
-    global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_eco_$name.rpt
-    detailed_route -output_drc $flow_dir/reports/route_drc_eco_$name.rpt -droute_end_iter 30 -verbose 1
 }
+# The placer keeps a new cell out of its own padding but not out of a locked
+# neighbour's (five scan flops in the first ECO), so every new or resized
+# cell gets a site on each side.
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# The wires of every net on a new, resized or moved cell go, so that the
+# router connects them afresh.
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-eco_round timing {
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.08
-} $displaced
+detailed_route -output_drc $flow_dir/reports/route_drc_eco.rpt -droute_end_iter 30 -verbose 1
 
 # Antenna rounds
 # The route stage's single round left 29 nets over the ratio in run r13, and
 # its incremental route there took four iterations, so up to three rounds
-# follow here while nets remain. The repair leaves alone a net that already
-# has a diode (GRT-0243), which kept 11 nets over in r13, so the diodes of
-# each net still over come out first and the repair places them afresh.
-proc nets_over {report} {
-    set nets {}
-    set net ""
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^Net: (\S+)} $line -> name]} {
-            set net $name
-        } elseif {$net ne "" && [string match *VIOLATED* $line]} {
-            dict set nets $net 1
-        }
-    }
-    close $file
-    return [dict keys $nets]
-}
+# follow here while nets remain.
 set diode_master sky130_fd_sc_hd__diode_2
 for {set round 1} {$round <= 3} {incr round} {
-    set report $flow_dir/reports/antenna_eco_$round.rpt
-    if {![check_antennas -report_file $report]} break
-    set removed 0
-    foreach name [nets_over $report] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "antenna report names net $name, which the design does not have"
-        }
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $diode_master} {
-                odb::dbInst_destroy [$iterm getInst]
-                incr removed
-            }
-        }
-    }
-    puts "eco antenna round $round: [llength [nets_over $report]] nets over, $removed of their diodes removed"
+    if {![check_antennas -report_file $flow_dir/reports/antenna_eco_$round.rpt]} break
     set_placement_padding -masters $diode_master -left 1 -right 1
     repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
     move_diodes_off_padded $diode_master
     set_placement_padding -masters $diode_master -left 0 -right 0
-    # The wires of those nets still reach the removed diodes' pins, so the
-    # router connects the nets afresh from their new global routes.
-    foreach name [nets_over $report] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
     check_placement -verbose
     global_connect
     detailed_route -output_drc $flow_dir/reports/route_drc_eco_antenna_$round.rpt -droute_end_iter 30 -verbose 1
-}
-
-# Electrical repair after the diodes
-# In r13 the diodes of these rounds loaded a net that the first round had
-# just buffered (154 fF against 81 fF at the slow corner). The rerouted nets
-# have no extracted parasitics here, so this round reads the global routes.
-estimate_parasitics -global_routing
-eco_round electrical {
-    repair_design -slew_margin 10 -cap_margin 10
 }
 check_antennas -report_file $flow_dir/reports/antenna_eco.rpt
 
