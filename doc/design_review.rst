@@ -143,7 +143,7 @@ with the same columns.
      - In R0 the macros' 107 met4 signal pins lie along their north and south edges, each reached by a vertical met4 stub at its own x, so about a quarter fall in a reserved track's keep-out at any column offset. R24's shortened obstructions let the router onto the reserved tracks at 317 places (run r08), which the product rule forbids.
      - serious
      - The macros are turned R90 in three columns of two, one slot to a column. Every met4 pin then lies on the west or east edge at one x and is reached by a horizontal stub under a micron long. Each column sits 1.84 um (mod 3.68) from the die's west edge, which leaves both stubs 0.93 um clear of the keep-out, and each macro's y origin 0.15 um (mod 0.68) above the die origin, on the met3 tracks. The obstructions reach the macro edges again. The turned floorplan had one review round of its own, which found no serious fault; its minor points (met3 only crosses a channel, pins on met3 tracks, the XOR2 mapping judged on utilization too) are taken.
-     - Floorplan stage's stub table and ``make check-floorplan`` with its fault (72 stubs with a macro moved one site), run r09. Detailed routing with the full obstructions and the rule count, run r10: reserved met4 count 0 outside the macros with the obstructions at every macro edge, but 1,470 router markers on met4 within 0.62 um of the macro edges, where the router's access shape meets the macro's obstruction fingers. Pin access is not yet proved.
+     - Floorplan stage's stub table and ``make check-floorplan`` with its fault (72 stubs with a macro moved one site), run r09. Detailed routing with the full obstructions and the rule count, run r10: reserved met4 count 0 outside the macros with the obstructions at every macro edge, but 1,470 router markers on met4 within 0.62 um of the macro edges, where the router's access shape meets the macro's obstruction fingers. Pin access is not yet proved. Run r13 (with R37 and R38): the router reaches every pin with a via on it and ends at 0 markers; sign-off routing, DRC and LVS are clean.
    * - R26
      - The east logic sat in a blob about 0.9 by 1.0 mm in the middle of its region, and its detours gave the -2.926 ns setup miss and most of the 465 slew misses of r08.
      - serious
@@ -158,12 +158,12 @@ with the same columns.
      - Detailed routing started from a global-route estimate at -3.6 ns, and 774 antenna nets appeared only after it, so each antenna round rerouted the whole design (about 35 minutes a round).
      - serious
      - Global routing repairs with 0.3 ns of setup and 0.2 ns of hold margin, then repairs antennas on the guides (five iterations, 30% ratio margin) with diodes that respect the padding rule. Detailed routing runs once, and a single antenna round with an incremental route follows only if nets remain. The ECO stage stays out of the chain.
-     - On the r08 databases: 100 antenna nets after the first detailed route against 774, 12 at the end against 27, route stage 4,363 s at four threads against 6,893 s at eight. Run r10: diodes on the guides stopped on the remaining overflow (GRT-0232), so the single antenna round after detailed routing left 133 nets; route stage 2,047 s at fourteen threads.
+     - On the r08 databases: 100 antenna nets after the first detailed route against 774, 12 at the end against 27, route stage 4,363 s at four threads against 6,893 s at eight. Run r10: diodes on the guides stopped on the remaining overflow (GRT-0232), so the single antenna round after detailed routing left 133 nets; route stage 2,047 s at fourteen threads. Run r13: with congestion allowed the repair on the guides ran five rounds (1,300 violations to 4 nets), detailed routing once (0 markers after five iterations), then one round in the route stage and three in the ECO stage: 11 nets stay over, all already carrying diodes.
    * - R29
      - Clock insertion 4.82 ns and skew 1.01 ns after routing (r08), against 4.0 and 0.7 ns. The tree was balanced on placement parasitics and ``u_contrib``'s 336-register gates took three levels.
      - serious
      - The clock stage builds the leaf level under each fine gate itself, clones large gates at their clusters, puts each delay cell at the single input it feeds, balances on global routes of the clock nets, and balances port registers as their own group.
-     - Run r09 (4.361 ns, 0.439 ns skew on clock routes, first turned floorplan). Run r10: 4.601 ns max, 4.248 ns mean, skew 0.582 ns at the slow corner with the flow's typical extraction; insertion still misses 4.0 ns.
+     - Run r09 (4.361 ns, 0.439 ns skew on clock routes, first turned floorplan). Run r10: 4.601 ns max, 4.248 ns mean, skew 0.582 ns at the slow corner with the flow's typical extraction; insertion still misses 4.0 ns. Run r13 with R40: 3.915 ns max, 3.579 ns mean, skew 0.708 ns.
    * - R30
      - Clock pins saw up to 591 ps of slew at the typical corner on 100 pins (r08), from delay cells driving sinks and long leaf nets.
      - serious
@@ -173,7 +173,7 @@ with the same columns.
      - The detailed router put 564 segments of 62 clock trunk nets on met1 and met2 (r08), although global routing held them on met3 and met4.
      - serious
      - Only the trunk nets are routed again on met3 and met4 at the end of global routing. The rule check allows a met1 or met2 segment on a trunk net only within 2 um of a pin of its own net (the via stack from an li1 pin) and counts every other segment, and its fault run plants a 10 um met2 detour that must raise the count by one.
-     - On the r08 databases the count fell only from 628 to 586 under the stricter rule; the detailed router does not follow met3 and met4 guides. Run r10: 1,136 segments on 704 trunk nets; still open.
+     - On the r08 databases the count fell only from 628 to 586 under the stricter rule; the detailed router does not follow met3 and met4 guides. Run r10: 1,136 segments on 704 trunk nets. Run r13: 1,699 segments on 792 trunk nets; still open.
    * - R32
      - Antenna repair placed 7 diodes against scan flops, which the padding rule forbids.
      - minor
@@ -188,7 +188,7 @@ with the same columns.
      - A macro output (``dout1[14]``) drove 42 fF against the macro's 27.6 fF limit at the fast corner (r08).
      - serious
      - Each read-data capture flop is placed in the row of its macro pin just outside the halo before global placement and held there, then released to the legalizer.
-     - Run r10: no macro output over its capacitance limit; the capture flops' own output nets now carry most of the 223 slew and 27 capacitance misses.
+     - Run r10: no macro output over its capacitance limit; the capture flops' own output nets now carry most of the 223 slew and 27 capacitance misses. Run r13, with slew and capacitance repaired 20% inside their limits at global route and again after hold repair: 14 slew and 2 capacitance pins, on a net that the ECO's antenna rounds loaded with diodes.
    * - R35
      - Port registers stood 0.51 ns from the mean arrival (sign-off's limit 0.5 ns) and 0.47 ns by the project's check (limit 0.4 ns).
      - serious
@@ -199,3 +199,23 @@ with the same columns.
      - risk
      - None in the design. 22: the flag only enables rank's clock gate, which the mutant closes in the single start cycle while rank is idle; every rank register then holds its value, and the next cycle opens the gate in both designs. 101: in HOLD ``count`` reaches only ``rd_addr`` and the macros' ``addr1`` while the read port's chip select is off, and the next start loads zero. 106: the hard-decision unit reads ``p0_rdata`` only two cycles after its own read of the chase slot, which reloads it first, and fill never writes a slot in chase. None changes an RTL port in function mode, under either reset or with ``test_mode`` and ``scan_en``, but each changes what a scan capture from a scanned-in state loads, so none is equivalent. Mutant 13 is now caught by the bench rule that output data hold while valid is low.
      - Sign-off's mutant check (29 of 30, 18 of 20); README weaknesses.
+   * - R37
+     - The router reached the turned macros' east-edge pins with met4 runs along the edge, 0.23 to 0.35 um from the abstract's met4 fingers between the pins: 1,128 markers in r10 and, with the columns moved so that both edges had a via place 0.12 um inside, 434 on both edges in r11. It keeps 0.4 um (the wide-metal spacing) from a macro's obstructions, and the abstract's met3 strip 0.62 um inside both pin edges left no via place for the pin's own via.
+     - serious
+     - The kit's GDS has neither the fingers nor the strip: along those edges met4 holds only the pins' wires, and met3 starts 1.36 um inside with the vssd1 ring, a pin of the view. The flow's copy of the macro LEF takes the met3 and met4 obstructions of the 1.66 um band along both pin edges from the GDS. The floorplan derives each edge's deepest via place from the view (0.76 um) and still prints it.
+     - Runs r10 and r11 (``runs/r11_pin_edges.rst``); ``flow/sram_lef.py`` fails on a GDS without the macro. Run r13: router 0 markers, sign-off routing, DRC and LVS clean, and ``scripts/check_macro_edges.py`` finds no met3 or met4 marker within 3 um of the pin edges on the merged GDS (2 with a planted square). Sign-off's ``macros`` item reports that the layout was made with obstructions other than the kit's LEF, which stays open.
+   * - R38
+     - Global routing overflowed at the upper macros' north edges, 13 edges in r10 and 73 in r11, on port 1's address nets. Most of each 1.06 um met3 pin lay in a routing cell that the macro nearly fills.
+     - serious
+     - Both macro rows sit so that every north edge lies 0.6 to 2 um above a routing-cell boundary (1.75 and 0.63 um).
+     - Runs r12 and r13: no overflow after 100 iterations.
+   * - R39
+     - A buffer from global placement stood between a synchronizer's first stage and its source, so the stitch did not see the stage, and ``scan_lockup_0`` followed ``u_regs.u_front_view_sync.meta[1]`` (r10). Sign-off's crossing check fails such a chain.
+     - serious
+     - The stitch traces D through buffers and inverters, and keeps first stages off the end of every segment, before a lockup latch as well as at ``scan_out``.
+     - Runs r11 and r13: the segment before the lockup ends on ``u_regs/req_clear[0]``; sign-off ``crossings`` passes in r13.
+   * - R40
+     - The core clock's slowest branches took 4.5 ns before balancing at the slow corner (r10, r11), and balancing lifted every group to them: 4.601 ns max after routing in r10.
+     - serious
+     - The clock stage builds the levels above the fine gates itself: trunks run from the pin straight to groups of 12 sinks, with at most three trunks on a root gate and clones of the gate beside it.
+     - Run r13: 3.585 to 3.910 ns on the global routes of the clock nets; after routing 3.915 ns max and 0.708 ns skew at the slow corner (skew 8 ps over). Variants with the builder on each part, far-end buffers and other part sizes gave 3.895 to 4.343 ns before balancing on the r11 placement.

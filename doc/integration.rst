@@ -14,7 +14,7 @@ specified in :doc:`interface`.
 The pin, clock pin, track, power and scan figures below are printed by
 ``scripts/handoff/integration_figures.tcl``, which reads them from a
 database and fails when it cannot compute one of them. The values given here
-come from the final database of run r10 (``build/flow/final.odb``), printed
+come from the final database of run r13 (``build/flow/final.odb``), printed
 by this command::
 
     INTEGRATION_DB=build/flow/final.odb openroad -no_init -no_splash -threads 2 -exit \
@@ -31,7 +31,7 @@ Pins
 ====
 
 Signal pins are on met3 on the west and east edges and on met2 on the south
-and north edges. From the final database of run r10, with the
+and north edges. From the final database of run r13, with the
 span of the pin centres along the edge (y on the west and east edges, x on
 the south and north edges, from the die's south-west corner):
 
@@ -60,18 +60,18 @@ east   ``hd_valid``      out    1    met3   0.80 x 0.30    983.62
 east   ``loc_first``     out    1    met3   0.80 x 0.30    1,014.22
 south  ``clk``           in     1    met2   0.28 x 2.00    1,339.75
 south  ``rst_n``         in     1    met2   0.28 x 2.00    1,342.51
-south  ``ahb_hwdata``    in     32   met2   0.14 x 0.485   1,802.97 to 1,993.87
-south  ``ahb_hrdata``    out    32   met2   0.14 x 0.485   1,805.27 to 1,991.57
-south  ``ahb_hsize``     in     3    met2   0.14 x 0.485   1,807.57 to 1,938.67
-south  ``ahb_hready``    in     1    met2   0.14 x 0.485   1,809.87
-south  ``hresetn``       in     1    met2   0.14 x 0.485   1,816.77
-south  ``ahb_haddr``     in     12   met2   0.14 x 0.485   1,835.17 to 2,000.77
-south  ``ahb_hreadyout`` out    1    met2   0.14 x 0.485   1,853.57
-south  ``ahb_htrans``    in     2    met2   0.14 x 0.485   1,860.47 to 2,003.07
-south  ``ahb_hsel``      in     1    met2   0.14 x 0.485   1,890.37
-south  ``hclk``          in     1    met2   0.14 x 0.485   1,922.57
-south  ``ahb_hresp``     out    1    met2   0.14 x 0.485   1,936.37
-south  ``ahb_hwrite``    in     1    met2   0.14 x 0.485   1,959.37
+south  ``ahb_hwdata``    in     32   met2   0.14 x 0.485   1,796.07 to 1,986.97
+south  ``ahb_hrdata``    out    32   met2   0.14 x 0.485   1,798.37 to 1,984.67
+south  ``ahb_hsize``     in     3    met2   0.14 x 0.485   1,800.67 to 1,931.77
+south  ``ahb_hready``    in     1    met2   0.14 x 0.485   1,802.97
+south  ``hresetn``       in     1    met2   0.14 x 0.485   1,809.87
+south  ``ahb_haddr``     in     12   met2   0.14 x 0.485   1,828.27 to 1,993.87
+south  ``ahb_hreadyout`` out    1    met2   0.14 x 0.485   1,846.67
+south  ``ahb_htrans``    in     2    met2   0.14 x 0.485   1,853.57 to 1,996.17
+south  ``ahb_hsel``      in     1    met2   0.14 x 0.485   1,883.47
+south  ``hclk``          in     1    met2   0.14 x 0.485   1,915.67
+south  ``ahb_hresp``     out    1    met2   0.14 x 0.485   1,929.47
+south  ``ahb_hwrite``    in     1    met2   0.14 x 0.485   1,952.47
 north  ``scan_out``      out    8    met2   0.14 x 0.485   1,329.17 to 1,347.57
 north  ``test_mode``     in     1    met2   0.14 x 0.485   1,333.77
 north  ``scan_en``       in     1    met2   0.14 x 0.485   1,349.87
@@ -93,15 +93,15 @@ source.
 
 Both clock pins are on the south edge. ``clk`` sits at the middle of the edge,
 below the root clock gates, and ``hclk`` is among the AHB-Lite pins. From the
-final database of run r10, with the pin centre and the count of
+final database of run r13, with the pin centre and the count of
 cell clock pins (registers, latches, clock gates and macro ports) that each
 one feeds:
 
 ======== ====== ====== ============= ========== ======== ================== =======
 Pin      Edge   Layer  Size (um)     x (um)     y (um)   From middle (um)   Sinks
 ======== ====== ====== ============= ========== ======== ================== =======
-``clk``  south  met2   0.28 x 2.00   1,339.75   1.00     +0.46              7,837
-``hclk`` south  met2   0.14 x 0.485  1,922.57   0.24     +583.28            106
+``clk``  south  met2   0.28 x 2.00   1,339.75   1.00     +0.46              7,870
+``hclk`` south  met2   0.14 x 0.485  1,915.67   0.24     +576.38            106
 ======== ====== ====== ============= ========== ======== ================== =======
 
 The block's own tree runs from each pin to its registers and macros. The port
@@ -113,7 +113,7 @@ corner. The Liberty views already contain it in every port arc.
 Figures of the final run
 ------------------------
 
-These figures are from run r10, on its routed database with extracted
+These figures are from run r13, on its routed database with extracted
 parasitics. The insertion delay is the mean arrival of the clock at the
 block's registers, as printed in the header of each corner's Liberty view
 (``handoff/sbd_slow.lib``, ``sbd_typical.lib`` and ``sbd_fast.lib``, written
@@ -123,9 +123,9 @@ The ``scan_en`` settle time is measured as described under `Scan`_.
 ===================================== ============ ============ ============
 Figure                                slow         typical      fast
 ===================================== ============ ============ ============
-``clk`` insertion delay (ns)          4.053        2.217        1.452
-``hclk`` insertion delay (ns)         1.908        1.025        0.676
-``scan_en`` settle time (ns)          20.86        not needed   not needed
+``clk`` insertion delay (ns)          3.353        1.833        1.200
+``hclk`` insertion delay (ns)         1.912        1.025        0.675
+``scan_en`` settle time (ns)          16.76        not needed   not needed
 ===================================== ============ ============ ============
 
 Resets
@@ -194,21 +194,21 @@ wherever neither a macro nor the block's own met4 covers it.
 A track is usable over the full height only if no macro crosses it and no
 met4 wire, via or pin of the block enters its keep-out anywhere along it.
 Over the macro columns the macros' own met4 closes the tracks. In the final
-database of run r10, 389 of the 728 tracks on the die are free over the full
+database of run r13, 389 of the 728 tracks on the die are free over the full
 height, and they form four ranges:
 
 ========== ========== ============ ============ ========
 First j    Last j     From x (um)  To x (um)    Tracks
 ========== ========== ============ ============ ========
-0          46         0.46         169.74       47
-160        211        589.26       776.94       52
-325        376        1,196.46     1,384.14     52
-490        727        1,803.66     2,675.82     238
+0          44         0.46         162.38       45
+158        209        581.90       769.58       52
+323        374        1,189.10     1,376.78     52
+488        727        1,796.30     2,675.82     240
 ========== ========== ============ ============ ========
 
 The first range lies over the fill strip, the second and third over the two
 channels between the macro columns, and the last over the east region. The
-other 339 tracks cross a macro. None of the block's 55,681 met4 wires, vias
+other 339 tracks cross a macro. None of the block's 56,316 met4 wires, vias
 and pins enters a keep-out.
 
 Power
@@ -219,13 +219,13 @@ cells and the six macros share this one supply. The straps run east-west over
 the whole core and come in ``VSS``/``VDD`` pairs, 3.4 um apart centre to
 centre, which lie on the turned macros' met4 supply bars. The northmost
 ``VSS`` strap has no ``VDD`` partner and lies 22.44 um above the last ``VDD``
-strap. From the final database of run r10:
+strap. From the final database of run r13:
 
 ======= ====== =========== =========== ========================== ====================
 Net     Pins   Width (um)  Pitch (um)  Centres, y (um)            Extent, x (um)
 ======= ====== =========== =========== ========================== ====================
-``VSS`` 69     1.60        25.84       25.50 to 1,782.62          10.12 to 2,668.46
-``VDD`` 68     1.60        25.84       28.90 to 1,760.18          10.12 to 2,668.46
+``VSS`` 69     1.60        25.84       24.82 to 1,781.94          10.12 to 2,668.46
+``VDD`` 68     1.60        25.84       28.22 to 1,759.50          10.12 to 2,668.46
 ======= ====== =========== =========== ========================== ====================
 
 The block's static IR drop is signed off at 3% of the supply on each rail,
@@ -249,6 +249,15 @@ must add what the block's run leaves out:
   ``sky130_sram_macros/spice/sky130_sram_2kbyte_1rw1r_32x512_8.spice``,
 * DRC and LVS runs with the six macros included, not abstracted.
 
+The block reaches each macro's met4 pins on its west and east edges with a
+via on the pin, 0.35 um inside the macro's outline, and its met3 runs out
+from there. The flow placed those vias against obstructions that it takes
+from the macros' GDS along the two pin edges, since the kit's LEF blocks
+that band with met4 and met3 that the layout does not have. On the block's
+merged GDS, met3 and met4 within 3 um of those edges pass width and spacing
+(``scripts/check_macro_edges.py``, run r13), but the full-chip DRC is the
+first run to check them with every layer of the macros.
+
 Scan
 ====
 
@@ -257,7 +266,7 @@ The block has full scan, stitched after global placement into chains from
 other flop is on ``clk``. Where chain 0 passes from the ``hclk`` tree to the
 ``clk`` tree a ``sky130_fd_sc_hd__dlxtn`` lockup latch, open while ``hclk`` is
 low, gives the next flop half a cycle of hold. The latch adds no shift cycle.
-In the final database of run r10, 7,382 scan flops are in 8 chains:
+In the final database of run r13, 7,382 scan flops are in 8 chains:
 
 ======= =========== =============== =================================
 Chain   Flops       Lockup latches  Clocks along the chain
@@ -268,7 +277,7 @@ Chain   Flops       Lockup latches  Clocks along the chain
 ======= =========== =============== =================================
 
 The lockup latch ``scan_lockup_0`` follows flop 98 of chain 0, the last
-``hclk`` flop, and is placed at (1,426.00, 21.76) um. A full load or unload
+``hclk`` flop, and is placed at (1,418.18, 38.08) um. A full load or unload
 therefore takes 923 shift cycles.
 
 The tester drives the block as follows:

@@ -21,13 +21,17 @@ r07   detailed route (part)    24       -2.256       -47.0   -0.079  0         ~
 r08   sign-off                 24       -2.926       -3.111  -1.614  0         0     48.6% placed
 r09   global route (trials)    24       -2.567       -       -       352       -     47% placed, XOR2 mapping
 r10   sign-off                 24       -0.036       -0.036  met     17        1470  47% placed, XOR2 mapping
+r11   detailed route           24       +0.108       0       +0.082  73        444   47% placed, XOR2 mapping
+r12   global route             24       +0.251       0       +0.043  0         -     47% placed, XOR2 mapping
+r13   sign-off                 24       +0.002       0       +0.073  0         0     47% placed, XOR2 mapping
 ===== ======================== ======== ============ ======= ======= ========= ===== ==========================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
 :doc:`r03_scan_enable_timing`, :doc:`r04_placed_trial_24`,
 :doc:`r05_first_tree_congestion`, :doc:`r06_global_route`,
 :doc:`r07_route_obstructions`, :doc:`r08_flow_built_tree` with
-:doc:`r08_worst_paths`, :doc:`r09_turned_macros`, :doc:`r10_closure_run`, and
+:doc:`r08_worst_paths`, :doc:`r09_turned_macros`, :doc:`r10_closure_run`,
+:doc:`r11_pin_edges` (r11 and r12), :doc:`r13_routed_clean`, and
 :doc:`rtl_freeze` with the starting utilization and outline.
 
 In r05 the overflow is the diagnostic global route with three iterations on
@@ -41,4 +45,7 @@ are sign-off's on the routed design, and hold is the shift mode's. In r09
 the slack and overflow are the best of the 30-iteration global-route trials
 on the tree (clock nets on met1 to met4). In r10 the figures
 are sign-off's, the overflow is global routing's after 100 iterations, and the
-DRC count is the detailed router's final count.
+DRC count is the detailed router's final count. In r11 and r12 the slack and hold are the global-route
+stage's estimate after repair, and the DRC count of r11 is the detailed
+router's final count. In r13 the figures are sign-off's, hold is the worst
+of both modes (fast corner), and the DRC count is the router's.

@@ -8,7 +8,7 @@ follows it. The code is the (8528, 8192) binary BCH code with t = 24 over
 GF(2^14). The block is one flat level on sky130hd with six
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 75 MHz.
 
-![Routed layout, met1 to met5 (run r10)](runs/pictures/routed.png)
+![Routed layout, met1 to met5 (run r13)](runs/pictures/routed.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), what the chip must provide
@@ -18,58 +18,56 @@ in [doc/integration.rst](doc/integration.rst), and the review of the plan in
 
 ## Status
 
-The design is **not signed off**. Run r10 is the closure floorplan routed
-from the flow of commit a2ec355: the six macros turned R90 in three columns
-of two with every met4 pin stub clear of the reserved tracks, XOR2 and XNOR2
-cells kept through synthesis, the east logic spread over its region, capture
-flops beside their macro pins, a clock stage that builds its own leaf level
-and balances on routed clock nets, and global-route repair with margins
-ahead of a single detailed route. Against r08, setup went from -2.926 ns on
-two endpoints to -0.036 ns on one, every hold check passes in both modes, the
-clock checks pass (skew 0.58 ns, port registers 0.19 ns from the mean, no
-clock pin over 150 ps), the reserved tracks and the padding rule are clean,
-and slew misses fell from 465 pins to 223.
+The design is **not signed off**. Run r13 is built by the flow of commit
+bf405b7: the six macros turned R90 in three columns of two, with the rows
+placed so that no macro edge overflows global routing, the flow's copy of
+the macro LEF taking the obstructions along the met4 pin edges from the
+kit's GDS, a clock stage that builds the core clock's upper tree itself,
+antenna repair on the global routes, and the ECO stage in the chain. Against
+r10, routing, DRC and LVS are clean again, setup (+0.002 ns at the slow
+corner) and hold (+0.073 ns) are met in both modes at every corner, the
+crossing check passes, insertion delay is 3.915 ns against 4.0 ns, antenna
+nets fell from 133 to 11, and slew misses from 223 pins to 14.
 
-What stays open is detailed routing at the turned macros' pin edges (1,470
-router markers, all on met4 within 0.62 um of a macro edge), 133 antenna
-nets, slew and capacitance at the capture flops, a setup miss of 0.036 ns,
-the clock trunks' layers (1,136 segments on met1 and met2), insertion delay
-(4.60 ns against 4.0 ns), starting utilization (45.08% against 46%, from the
-XOR2 mapping at the frozen outline), and a scan lockup latch after a
-synchronizer's first stage. Every open item stands in `signoff/pending`.
+What stays open: 11 antenna nets, slew on 14 pins and capacitance on 2 at
+the slow corner (one net's diodes), the `macros` item (the layout was made
+with the LEF copy, not the kit's LEF), skew 8 ps over its 0.7 ns limit, the
+clock trunks' layers (1,699 segments on met1 and met2), starting utilization
+(45.08% against 46%), and the sign-off `[[fault]]` that the clock-layer
+count hides. Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared at the RTL of commit 7038496. From here coverage (90% of
 lines and branches) runs in CI, and every later RTL change names the report,
 review row or failing test that needs it. No RTL changed since.
 
-Targets against what has been measured. Run r10 is the design that the flow
-of commit a2ec355 builds. A figure without extracted
-parasitics is an estimate, and so is every figure that rests on the SRAMs'
-typical-only view.
+Targets against what has been measured. Run r13 is the design that the flow
+of commit bf405b7 builds. A figure without extracted parasitics is an
+estimate, and so is every figure that rests on the SRAMs' typical-only view.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV | 13.333 ns, setup slack >= 0 | -0.036 ns on 1 of 15,629 endpoints (BM `control` to `delta`), sign-off, extracted | r10 | open |
-| Hold, every corner | >= 0 | met in both modes at every corner | r10 sign-off | met |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV | 13.333 ns, setup slack >= 0 | +0.002 ns (function mode), sign-off, extracted | r13 | met |
+| Hold, every corner | >= 0 | +0.073 ns worst (fast corner), both modes | r13 sign-off | met |
 | Codeword interval | <= 2,700 cycles | 2,670 cycles | bench run `workload` | met on RTL |
 | Chase time, 32 patterns | <= 2,700 cycles | 2,406 cycles at 24 multipliers | bench run `workload` | met on RTL |
 | BM cycles per pattern | <= 82 | 75 (24), 64 (26), 61 (34) | model `--schedule`, bench at 24/26/34 | met |
-| Bench on the final netlist | passes | passes (24 of 24 items) | r10 sign-off `gatesim` | met |
-| Cells | about 37,000 planned; ceiling 74,000 | 48,053 synthesized with the XOR2 mapping | r09, r10 | planned size corrected to about 60,000 |
-| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499 | r10, `scripts/utilization.tcl` | missed by 0.92 points |
-| Insertion delay, core, macros included | <= 4.0 ns | 4.601 ns max, 4.248 ns mean (slow, typical extraction); 1.798 ns (fast) | r10, `scripts/clock_targets.tcl` | missed |
-| Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 0.582 ns; +0.187 ns (slow, typical extraction); sign-off's clock checks pass | r10 | met |
-| Clock-pin slew at typical | <= 150 ps (sign-off) | within the limit on every pin | r10 sign-off | met |
-| Router violations | 0 | 1,470, on met4 at the macros' pin edges | r10 | open |
-| DRC, LVS | clean | DRC: 330 met4 minimum-width markers (m4.1) at the macro edges; LVS: 2 shorts at macro pins (macros as black boxes) | r10 sign-off | open |
-| Antenna | no net over the ratio | 133 nets after one repair round | r10 | open |
-| Static IR drop | <= 3% per rail | 0.03% (0.48 mV on VDD, 0.55 mV on VSS), ideal supplies at the met5 pins; the macros' power is an estimate | r10 sign-off | met as an estimate |
-| Idle power | <= 15% of full load | 4.72% (2.153 mW against 45.629 mW of standard cells), gate-level workload on the final netlist with the flow's typical extraction; no glitch power | r10, `scripts/idle_power.sh` | met |
-| Rule counts | 0 each | reserved met4 0 outside the macros, padding 0, clock layers 1,136 segments off met3 and met4 | r10, `scripts/check_rules.sh` | open (clock layers) |
-| Scan | 8 chains balanced to one flop | 922 to 923 shift cycles on each of 8 chains of the final netlist, every SCE on `scan_en` | r10, `scripts/scan_shift.py` | met |
+| Bench on the final netlist | passes | passes (24 of 24 items) | r13 sign-off `gatesim` | met |
+| Cells | about 37,000 planned; ceiling 74,000 | 48,053 synthesized with the XOR2 mapping | r09 to r13 | planned size corrected to about 60,000 |
+| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499 | r13, `scripts/utilization.tcl` | missed by 0.92 points |
+| Insertion delay, core, macros included | <= 4.0 ns | 3.915 ns max, 3.579 ns mean (slow, typical extraction); 1.670 ns (fast) | r13, `scripts/clock_targets.tcl` | met |
+| Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 0.708 ns; -0.295 ns (slow, typical extraction); sign-off's clock checks pass | r13 | skew missed by 8 ps |
+| Clock-pin slew at typical | <= 150 ps (sign-off) | within the limit on every pin | r13 sign-off | met |
+| Router violations | 0 | 0 | r13 | met |
+| DRC, LVS | clean | clean, macros as black boxes; met3 and met4 at the macros' pin edges clean on the merged GDS (`scripts/check_macro_edges.py`) | r13 sign-off | met |
+| Antenna | no net over the ratio | 11 nets | r13 | open |
+| Slew, capacitance at ss | within limits | 14 slew and 2 capacitance pins, worst `u_slots/wire14974` 154.1 fF against 81.49 fF | r13 sign-off | open |
+| Static IR drop | <= 3% per rail | 0.05% (0.92 mV on VDD, 0.90 mV on VSS), ideal supplies at the met5 pins; the macros' power is an estimate | r13 sign-off | met as an estimate |
+| Idle power | <= 15% of full load | 5.10% (2.442 mW against 47.894 mW of standard cells), gate-level workload on the final netlist with the flow's typical extraction; no glitch power | r13, `scripts/idle_power.sh` | met |
+| Rule counts | 0 each | reserved met4 0 outside the macros, padding 0, clock layers 1,699 segments off met3 and met4 | r13, `scripts/check_rules.sh` | open (clock layers) |
+| Scan | 8 chains balanced to one flop | 922 to 923 shift cycles on each of 8 chains of the final netlist, every SCE on `scan_en` | r13, `scripts/scan_shift.py` | met |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | sign-off function checks | met |
-| Coverage | 90% of lines and branches | passes | r10 sign-off | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL; every miss is listed in `signoff/pending` | r10 | open |
+| Coverage | 90% of lines and branches | passes | r13 sign-off | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL; every miss is listed in `signoff/pending` | r13 | open |
 
 ### Known weaknesses
 
@@ -82,13 +80,14 @@ These were found while the checks were written or run, and stand until fixed:
 * The clock target check measures skew as the spread of late arrivals; STA's late-maximum minus early-minimum is larger (2.39 against 1.86 ns on the r05 tree).
 * The idle power figure counts no glitch power.
 * Unit benches reach into the design by hierarchical names.
-* After the ECO stage's reroute of 882 nets, setup was worse (-3.447 against -2.335 ns on the flow's typical extraction, -4.426 against -2.926 ns at sign-off), so the final database is finished from the routed database without it.
+* The ECO stage's first run (r08) made setup worse after its reroute; in r13 it met setup and hold, but its antenna rounds loaded a net that its repair had just buffered (the 14 slew and 2 capacitance pins). An electrical round after those rounds, with the diodes of nets still over taken out first, crashed the antenna repair (signal 11 on a removed diode), so the stage stays in its r13 form.
+* The antenna repair does not touch a net that already has a diode (GRT-0243), which is why 11 nets stay over the ratio.
+* Setup at the slow corner is met by 2 ps, so any change to the routed design can break it.
 * The rule check fails on the clean design (clock layers), so sign-off's `[[fault]]` with the planted wire cannot show that the check catches it; the clock-layer fault run shows the count rising by one instead.
-* The detailed router cannot reach the turned macros' east-edge pins without breaking met4 spacing to the macro's own obstruction (run r10), so R25's pin access is not yet proved.
-* Antenna repair on the global routes stopped on the remaining overflow (GRT-0232), so antennas are repaired after detailed routing, and that round's diodes brought new markers at the upper macros' west edges.
-* Global-route hold repair runs on placement parasitics with a 0.2 ns margin and placed 3,591 hold buffers, which cost 0.54 ns of setup on the estimate.
+* The layout uses the flow's copy of the SRAM LEF, whose obstructions along the met4 pin edges come from the kit's GDS. Sign-off's DRC treats the macros as black boxes, so `scripts/check_macro_edges.py` (in `make signoff`, with a planted-square fault run) checks met3 and met4 width and spacing within 3 um of those edges on the merged GDS; it covers no other layer.
+* The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the ECO's hold repair (202 buffers in r13), and skew is 8 ps over its limit.
+* Global-route hold repair runs on placement parasitics with a 0.2 ns margin and placed 3,425 hold buffers in r13.
 * The search for the clock trunk nets is written three times (`flow/global_route.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`), and the reserved-track test twice; they should share one procedure in `rules/sbd_rules.tcl`.
-* Capture flops held beside the macro pins drive the long nets to their readers, and most of the 223 slew and 27 capacitance misses are on those nets.
 
 ## Release 1.0
 
@@ -147,11 +146,13 @@ placement, and the floorplan and scan target check. It ends with a line
 `make signoff` builds the routed design, the GDS and the views, then runs
 `signoff run signoff/sbd.toml` whole and the project's own checks (rule
 counts, scan shift on the final netlist, four-state reset, clock targets,
-starting utilization, idle power), each beside its fault run, with the
-command running in the background. `SIGNOFF_RECORD=1 make signoff` also
-renews `runs/signoff.csv`. `make eco` runs the ECO stage on the routed
-database; it writes `build/flow/11_eco.odb` and is not yet part of the chain
-to `final.odb`.
+starting utilization, idle power, met3 and met4 at the macros' pin edges,
+the LEF against the GDS, the Liberty models against sign-off's port
+slacks), each beside its fault run, with the command running in the
+background. `SIGNOFF_RECORD=1 make signoff` also renews `runs/signoff.csv`.
+The ECO stage (`make eco`, `build/flow/11_eco.odb`) repairs the routed
+design on extracted parasitics and runs the antenna rounds ahead of
+`final.odb`.
 
 ## Hand-off views
 
