@@ -31,7 +31,8 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
 :doc:`r05_first_tree_congestion`, :doc:`r06_global_route`,
 :doc:`r07_route_obstructions`, :doc:`r08_flow_built_tree` with
 :doc:`r08_worst_paths`, :doc:`r09_turned_macros`, :doc:`r10_closure_run`,
-:doc:`r11_pin_edges` (r11 and r12), :doc:`r13_routed_clean`, and
+:doc:`r11_pin_edges` (r11 and r12), :doc:`r13_routed_clean` with
+:doc:`r13_worst_paths`, and
 :doc:`rtl_freeze` with the starting utilization and outline.
 
 In r05 the overflow is the diagnostic global route with three iterations on
