@@ -101,3 +101,10 @@ insertion (3.915 ns) and port registers (-0.295 ns) and miss skew by 8 ps
 (0.708 ns); idle power 5.10% of full load; starting utilization 45.08%
 against 46%; the rule counts are 0, 0 and 1,699 (clock layers, on 792
 trunk nets).
+
+Pictures
+========
+
+``runs/pictures/placed.png`` and ``congestion.png`` (the placement-stage
+global route's congestion) and ``routed.png`` (the final GDS) are from this
+run, written by ``make pictures picture-routed``.

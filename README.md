@@ -91,44 +91,42 @@ These were found while the checks were written or run, and stand until fixed:
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. The flow of commit a2ec355 builds the
-released design (run r10), and `signoff run signoff/sbd.toml --release` on it
-ends in SIGNOFF FAIL (22 items passed; crossings, routing, antenna, drc, lvs, slack, electrical, faults and record failed, and clocks only on a pending row that this release removes), because these items stay open (each with its
-attempts in `signoff/pending`, runs/r09 and runs/r10):
+Release 1.0 is **not signed off**. The flow of commit bf405b7 builds the
+released design (run r13), and `signoff run signoff/sbd.toml --release` on it
+ends in RELEASE_VERDICT. These items stay open, each with its figure and
+attempts in `signoff/pending` and the run records:
 
 | Item | Figure | Attempts |
 |---|---|---|
-| Detailed routing at the macros' pin edges | 1,470 router markers on met4, 2 shorts (LVS) | R0 with shortened obstructions (r07, r08); turned R90 with the obstructions at the edges (r10) |
-| DRC | 330 met4 minimum-width markers (m4.1) at the macro edges | r10 |
-| Setup at ss | -0.036 ns on 1 endpoint | repair margins at global route (r10) |
-| Slew and capacitance at ss | 223 and 27 pins | capture flops at the macro pins (r10) |
-| Antenna | 133 nets | rounds after routing (r08), diodes on the guides (r10, stopped on overflow), one round after routing (r10) |
-| Crossings | lockup latch after a synchronizer's first stage | none yet |
-| Clock layers | 1,136 segments on met1 and met2 | trunk reroute on met3 and met4, pin-stub allowance (r10) |
-| Insertion delay | 4.601 ns against 4.0 ns | flow-built root (r08), own leaf level and clones, clock-route balancing (r10), repeater trunk (r09) |
+| Antenna | 11 nets, all already carrying diodes | rounds after routing (r08); one round after routing (r10); repair on the guides with congestion allowed, one round in the route stage and three in the ECO stage (r13); diodes taken out ahead of the repair (crashed the repair, not kept) |
+| Slew and capacitance at ss | 14 and 2 pins on one net loaded with diodes | capture flops at the macro pins (r10); repair 20% inside the limits at global route and after hold repair, ECO repair (r13) |
+| Macro abstract (`macros`) | layout made with the LEF copy whose obstructions along the met4 pin edges come from the GDS | pins reached through the kit's abstract at R0 (r08) and R90 (r10), via places placed by column offset (r11) |
+| Clock layers | 1,699 segments on met1 and met2 | trunk reroute on met3 and met4 (r08, r10), pin-stub allowance (r10) |
+| Skew | 0.708 ns against 0.7 ns | flow-built root (r08), own leaf level and clock-route balancing (r10), own upper tree (r13) |
+| Rule check `[[fault]]` | cannot be judged while the clock-layer count is not zero | clock-layer fault run added (r10) |
 | Starting utilization | 45.08% against 46% | XOR2 mapping at the frozen outline (r09) |
 
-The hand-off views of r10 are built by `make views` and `make handoff`. Their
+Closed since r10: routing (0 markers), DRC and LVS, setup and hold in both
+modes at every corner, crossings, insertion delay (3.915 ns).
+
+The hand-off views of r13 are built by `make views` and `make handoff`. Their
 checksums (sha256, from `build/flow/views/SHA256SUMS`):
 
 | View | sha256 |
 |---|---|
-| `sbd.gds` | `faf09853b356b4ae362703c66a9ffba4370140c6c6ceb16d2eca25d001832ce4` |
-| `sbd.lef` | `788aee66b464774018ddff5614675b96dbc5e00e6a640b139ef039b6b3616324` |
-| `sbd_slow.lib` | `e4cf35b598929003a4608fc484a9f93431e9c5a9ef441c450bf35d3f8f0261a1` |
-| `sbd_typical.lib` | `6273f09fd43ac867f773fb9370ed3c25fca347085a03bc619000d9ae693a5996` |
-| `sbd_fast.lib` | `6c1ae29cc0bf442b76da831333a0117772bfe5ce9c3144d18974dab5a3190290` |
-| `sbd.v` | `203a0a519f2d52bbe0956d9e4465ccc128a288f1ba8b412eddbe30f87e952f4b` |
-| `sbd.spef` | `933155611bf2d5c863341f1737ff53fdaa104165ec48dccc53b78cd9ccee31f0` |
-| `sbd_func.sdc` | `db900593ede1945d0d7d3777abec633687847bbfdd7feb3c1e3065b67bc25d03` |
-| `sbd_shift.sdc` | `9b8e55a2b87400b95ed0ab17421ee75cdc0cfdf5a32b682a8c9792c2c1f2572b` |
-| `rules.rpt` | `344a36ace3799dfc976a331fd86af157caf573f17fa24c3adea98cae9e547662` |
-| `idle_power.rpt` | `319e7eba7d75bb8f6f771a1a47c24f0e59d2a8ac1447095da96ff2e1f15dd87d` |
+| `sbd.gds` | `5fb874e7a6005174578193f75276bc1f783def9d1f2a28b87b1a97e83c00f8c9` |
+| `sbd.lef` | `f90201fcaa24f0e562e83baef93aaf1adad9e61f2d34af7db9111dbe7e3b4faa` |
+| `sbd_slow.lib` | `23b741d863786077471e9a82d8593fde4b28714b07f863a5770baed050f72ee5` |
+| `sbd_typical.lib` | `1dcfc7600e0947bfa6f0e7b968e45118f1eed02ab51e9db064295f697aeae1da` |
+| `sbd_fast.lib` | `3df190dd41f694a24858ba7f6023a7e85e5f92e3339469e563c6a75ab7e5ef5a` |
+| `sbd.v` | `b762dcec1c911ad681f59e140c202002e2c2f0a92a680c56ca1857f4bcb35474` |
+| `sbd.spef` | `8f4838cdcf16ebd7caa2cda2dc7c4c2eef3c21d90945410e650c4673a143ef49` |
+| `sbd_func.sdc` | `90d339f2ca2bcfe40b5f23ceae22c97b0314fe509c1f6eef69fa5820ebc8759e` |
+| `sbd_shift.sdc` | `147205b9e4947de9d4077f2effbf2d64c232ac7b9db358875ca085eaf0ee7ac4` |
+| `rules.rpt` | `1a49b94ed442976b235b06ab88229ff98001d63f813af604f15e9dc500efd241` |
+| `idle_power.rpt` | `a0290890d104891f7255d050ad63a45592f25151203598136a3d9b83307718ad` |
 
-The test command is `.ci/run` (below). A clean checkout with an empty build
-folder running `make signoff` to these figures was not rehearsed in this
-release; the figures come from the build folder of the session that made
-run r10.
+The test command is `.ci/run` (below). REHEARSAL_TEXT
 
 ## Test command
 
