@@ -108,3 +108,19 @@ Pictures
 ``runs/pictures/placed.png`` and ``congestion.png`` (the placement-stage
 global route's congestion) and ``routed.png`` (the final GDS) are from this
 run, written by ``make pictures picture-routed``.
+
+Trials after r13
+================
+
+Two changes to the ECO stage were run on a copy of r13's routed database
+and dropped, so the final database is r13's:
+
+* Taking out the diodes of each net still over the antenna ratio ahead of
+  the repair, so that the repair places them afresh (it leaves a net with
+  diodes alone, GRT-0243). The repair then crashed (signal 11 in
+  ``RepairAntennas::setDiodeLoc``) on a removed diode.
+* An electrical round (``repair_design`` at 10% margins) after the antenna
+  rounds, on global-route parasitics. It stopped at once:
+  ``RSZ-0074 Failed to build tree from global routes for pin 'place6503/X'
+  ... found route to 1 pins, expected 3``, since the antenna rounds had
+  rerouted nets in detail only.

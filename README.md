@@ -80,7 +80,7 @@ These were found while the checks were written or run, and stand until fixed:
 * The clock target check measures skew as the spread of late arrivals; STA's late-maximum minus early-minimum is larger (2.39 against 1.86 ns on the r05 tree).
 * The idle power figure counts no glitch power.
 * Unit benches reach into the design by hierarchical names.
-* The ECO stage's first run (r08) made setup worse after its reroute; in r13 it met setup and hold, but its antenna rounds loaded a net that its repair had just buffered (the 14 slew and 2 capacitance pins). An electrical round after those rounds, with the diodes of nets still over taken out first, crashed the antenna repair (signal 11 on a removed diode), so the stage stays in its r13 form.
+* The ECO stage's first run (r08) made setup worse after its reroute; in r13 it met setup and hold, but its antenna rounds loaded a net that its repair had just buffered (the 14 slew and 2 capacitance pins). Two trials on a copy of r13's routed database did not serve, so the stage stays in its r13 form: taking the diodes of nets still over out ahead of the antenna repair crashed the repair (signal 11 on a removed diode), and an electrical round after the antenna rounds stopped because global-route parasitics no longer matched the rerouted nets (RSZ-0074).
 * The antenna repair does not touch a net that already has a diode (GRT-0243), which is why 11 nets stay over the ratio.
 * Setup at the slow corner is met by 2 ps, so any change to the routed design can break it.
 * The rule check fails on the clean design (clock layers), so sign-off's `[[fault]]` with the planted wire cannot show that the check catches it; the clock-layer fault run shows the count rising by one instead.
@@ -99,7 +99,7 @@ attempts in `signoff/pending` and the run records:
 | Item | Figure | Attempts |
 |---|---|---|
 | Antenna | 11 nets, all already carrying diodes | rounds after routing (r08); one round after routing (r10); repair on the guides with congestion allowed, one round in the route stage and three in the ECO stage (r13); diodes taken out ahead of the repair (crashed the repair, not kept) |
-| Slew and capacitance at ss | 14 and 2 pins on one net loaded with diodes | capture flops at the macro pins (r10); repair 20% inside the limits at global route and after hold repair, ECO repair (r13) |
+| Slew and capacitance at ss | 14 and 2 pins on one net loaded with diodes | capture flops at the macro pins (r10); repair 20% inside the limits at global route and after hold repair, ECO repair (r13); an ECO electrical round after the antenna rounds (stopped on RSZ-0074, not kept) |
 | Macro abstract (`macros`) | layout made with the LEF copy whose obstructions along the met4 pin edges come from the GDS | pins reached through the kit's abstract at R0 (r08) and R90 (r10), via places placed by column offset (r11) |
 | Clock layers | 1,699 segments on met1 and met2 | trunk reroute on met3 and met4 (r08, r10), pin-stub allowance (r10) |
 | Skew | 0.708 ns against 0.7 ns | flow-built root (r08), own leaf level and clock-route balancing (r10), own upper tree (r13) |
