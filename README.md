@@ -67,7 +67,7 @@ estimate, and so is every figure that rests on the SRAMs' typical-only view.
 | Scan | 8 chains balanced to one flop | 922 to 923 shift cycles on each of 8 chains of the final netlist, every SCE on `scan_en` | r13, `scripts/scan_shift.py` | met |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | sign-off function checks | met |
 | Coverage | 90% of lines and branches | passes | r13 sign-off | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL; every miss is listed in `signoff/pending` | r13 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL under `--release` (28 passed; macros, antenna, electrical and faults failed); every miss is listed in `signoff/pending` | r13 | open |
 
 ### Known weaknesses
 
@@ -93,8 +93,10 @@ These were found while the checks were written or run, and stand until fixed:
 
 Release 1.0 is **not signed off**. The flow of commit bf405b7 builds the
 released design (run r13), and `signoff run signoff/sbd.toml --release` on it
-ends in RELEASE_VERDICT. These items stay open, each with its figure and
-attempts in `signoff/pending` and the run records:
+ends in SIGNOFF FAIL: 28 items passed, and macros, antenna, electrical and
+faults failed, each an open item (frozen and levels do not apply). These
+items stay open, each with its figure and attempts in `signoff/pending` and
+the run records:
 
 | Item | Figure | Attempts |
 |---|---|---|
