@@ -142,7 +142,7 @@ with the same columns.
    * - R25
      - In R0 the macros' 107 met4 signal pins lie along their north and south edges, each reached by a vertical met4 stub at its own x, so about a quarter fall in a reserved track's keep-out at any column offset. R24's shortened obstructions let the router onto the reserved tracks at 317 places (run r08), which the product rule forbids.
      - serious
-     - The macros are turned R90 in three columns of two, one slot to a column. Every met4 pin then lies on the west or east edge at one x and is reached by a horizontal stub under a micron long. Each column sits 1.84 um (mod 3.68) from the die's west edge, which leaves both stubs 0.93 um clear of the keep-out, and each macro's y origin 0.15 um (mod 0.68) above the die origin, on the met3 tracks. The obstructions reach the macro edges again. The turned floorplan had one review round of its own, which found no serious fault; its minor points (met3 only crosses a channel, pins on met3 tracks, the XOR2 mapping judged on utilization too) are taken.
+     - The macros are turned R90 in three columns of two, one slot to a column. Every met4 pin then lies on the west or east edge at one x and is reached by a horizontal stub under a micron long. Each column sits 1.84 um (mod 3.68) from the die's west edge, which leaves both stubs 0.93 um clear of the keep-out, and each macro's y origin 0.15 um (mod 0.68) above the die origin, on the met3 tracks. The obstructions reach the macro edges again. The turned floorplan had one review round of its own, which found no serious fault; its minor points (met3 only crosses a channel, pins on met3 tracks, the XOR2 mapping judged on utilization too) are taken. From r11 the stub runs to the first met4 track beyond the edge plus the via's met4, which leaves a range of legal offsets; r13's columns sit 2.41 um (mod 3.68) from the west edge.
      - Floorplan stage's stub table and ``make check-floorplan`` with its fault (72 stubs with a macro moved one site), run r09. Detailed routing with the full obstructions and the rule count, run r10: reserved met4 count 0 outside the macros with the obstructions at every macro edge, but 1,470 router markers on met4 within 0.62 um of the macro edges, where the router's access shape meets the macro's obstruction fingers. Pin access is not yet proved. Run r13 (with R37 and R38): the router reaches every pin with a via on it and ends at 0 markers; sign-off routing, DRC and LVS are clean.
    * - R26
      - The east logic sat in a blob about 0.9 by 1.0 mm in the middle of its region, and its detours gave the -2.926 ns setup miss and most of the 465 slew misses of r08.
