@@ -128,7 +128,20 @@ checksums (sha256, from `build/flow/views/SHA256SUMS`):
 | `rules.rpt` | `1a49b94ed442976b235b06ab88229ff98001d63f813af604f15e9dc500efd241` |
 | `idle_power.rpt` | `a0290890d104891f7255d050ad63a45592f25151203598136a3d9b83307718ad` |
 
-The test command is `.ci/run` (below). REHEARSAL_TEXT
+The test command is `.ci/run` (below).
+
+A clean checkout of commit bf405b7 with an empty build folder ran `make
+signoff NUM_CORES=8` on 2026-12-21, starting at 02:30 UTC. It rebuilt the
+design from synthesis: its LEF, netlist and Liberty views have the checksums
+above, its GDS holds the same layout and its SPEF the same parasitics (only
+their creation dates differ), and its sign-off figures are those of this
+section (setup +0.002 ns, hold +0.073 ns, 11 antenna nets, 14 slew and 2
+capacitance pins, DRC and LVS clean). The run ended at 04:20 UTC. At that
+commit `signoff/pending`, the committed models in `handoff/` and
+`runs/signoff.csv` were still r10's, so that run's verdict also named the
+r10 rows that no longer fail, the `rebuilt` comparison and the `record`
+comparison with r10's figures; all three were renewed in the commits that
+follow.
 
 ## Test command
 
