@@ -10,8 +10,13 @@ PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 NUM_CORES ?= 4
 # 1 maps two-input XOR and XNOR gates to XOR2 and XNOR2 cells (flow/xor_map.v):
-# 48,053 cells against 59,790 and placed slack +0.14 against -0.31 ns (run r09)
+# 48,053 cells against 59,790 and placed slack +0.14 against -0.31 ns (run r09).
+# SYNTH_XOR_MODULES is the Yosys selection of modules where it does so. In
+# every module (*), starting utilization is 45.08% against the
+# specification's 46% +- 0.5 at the frozen outline; in the GF multipliers
+# only, 45.56% (runs r17, r18).
 SYNTH_KEEP_XOR ?= 1
+SYNTH_XOR_MODULES ?= sbd_gf_mult*
 export TMPDIR ?= /tmp
 
 BUILD := build
@@ -60,13 +65,14 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/sbd/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) SYNTH_KEEP_XOR=$(SYNTH_KEEP_XOR) \
+	SYNTH_XOR_MODULES='$(SYNTH_XOR_MODULES)' \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	LIB_FILES="$(SLOW_LIB) $(abspath $(SRAM_LIB))" \
 	ADDITIONAL_LEFS="$(abspath $(SRAM_LEF))"
 
 $(STAMPS)/synth.hash: HASH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.tcl flow/xor_map.v constraints/sbd_func.sdc \
 	constraints/sbd_ports.sdc
-$(STAMPS)/synth.hash: HASH_VALUES = $(RTL_FILES) $(NUM_CORES) $(SYNTH_KEEP_XOR)
+$(STAMPS)/synth.hash: HASH_VALUES = $(RTL_FILES) $(NUM_CORES) $(SYNTH_KEEP_XOR) $(SYNTH_XOR_MODULES)
 
 # ORFS judges its inputs by date, so its results are cleared first and the
 # stamp alone decides when synthesis runs.

@@ -32,13 +32,17 @@ clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE \
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-# With SYNTH_KEEP_XOR, two-input XOR and XNOR gates become XOR2 and XNOR2
-# cells ahead of ABC, which would otherwise map them into NAND2 trees.
-# A generic ABC pass first folds inverters into XNOR gates.
+# With SYNTH_KEEP_XOR, two-input XOR and XNOR gates in the modules that
+# SYNTH_XOR_MODULES selects (a Yosys selection of modules, * for all) become
+# XOR2 and XNOR2 cells ahead of ABC, which would otherwise map them into NAND2
+# trees. A generic ABC pass over those modules first folds inverters into
+# XNOR gates.
 if {[info exists ::env(SYNTH_KEEP_XOR)] && $::env(SYNTH_KEEP_XOR)} {
-  abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT
+  select -set xor_modules {*}$::env(SYNTH_XOR_MODULES)
+  select -assert-any @xor_modules
+  abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT @xor_modules
   opt_clean
-  techmap -map $::env(PROJECT_ROOT)/flow/xor_map.v t:\$_XOR_ t:\$_XNOR_
+  techmap -map $::env(PROJECT_ROOT)/flow/xor_map.v @xor_modules t:\$_XOR_ t:\$_XNOR_ %u %i
 }
 abc {*}$abc_args
 splitnets
