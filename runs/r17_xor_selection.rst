@@ -8,9 +8,11 @@ cells kept in every module (``SYNTH_KEEP_XOR=1``), against 46% +- 0.5, and
 congestion and slack. This run asks whether keeping XOR2 cells in only part
 of the design reaches the utilization band and keeps those gains.
 
-``scripts/xor_select_trial.sh`` writes a copy of ``flow/synth.tcl`` whose
-generic ABC pass and XOR techmap act on a Yosys module selection, and runs
-the Makefile with it into a folder of its own; the flow itself is unchanged.
+``scripts/xor_select_trial.sh`` (commit eb73fe8) wrote a copy of
+``flow/synth.tcl`` whose generic ABC pass and XOR techmap act on a Yosys
+module selection, and ran the Makefile with it into a folder of its own; the
+flow itself was unchanged. From run r18 the flow takes the selection as
+``SYNTH_XOR_MODULES``, and the trial script is gone.
 Two selections, from the RTL of the freeze, with the flow of commit a8162ba
 for every other stage:
 

@@ -69,8 +69,8 @@ foreach inst [$block getInsts] {
 # The scan step records the utilization of the netlist as it enters placement.
 set entry [odb::dbDoubleProperty_find $block entry_utilization]
 set utilization [expr {$entry eq "NULL" ? 0 : 100 * [$entry getValue]}]
-verdict utilization [expr {abs($utilization - 46) <= 1.0}] \
-    [format "%.1f%% of the core as the netlist entered placement (target 46), %.1f%% as placed" \
+verdict utilization [expr {abs($utilization - 46) <= 0.5}] \
+    [format "%.2f%% of the core as the netlist entered placement (target 46 +- 0.5), %.1f%% as placed" \
         $utilization [expr {100 * $placed_area / ($core_width * $core_height)}]]
 set aspect [expr {$core_width / $core_height}]
 verdict outline [expr {abs($aspect - 1.5) <= 0.03}] \
