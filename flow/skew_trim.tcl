@@ -1,4 +1,5 @@
-# Macro clock branches no later than the registers
+# Macro clock branches no later than the registers, and register branches
+# within the clock targets
 #
 # The clock stage balances each macro clock pin on its own clkbuf_16 leaf,
 # with delay cells ahead of it, on global routes of the clock nets. After
@@ -138,6 +139,92 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     if {!$changed} break
 }
+
+# Register branches
+# The clock target check (scripts/clock_targets.tcl) holds every register to
+# 4.0 ns of insertion and 0.7 ns of skew at the slow corner. In run r18 the
+# tree came out of the ECO with u_hd_out's output registers at up to
+# 4.030 ns and u_loc_out's at 3.223 ns: 0.807 ns of skew. Every register
+# later than both limits allow, less a 30 ps margin for the final route,
+# has the delay cell nearest above its leaf (below its clock gate) swapped
+# for the next faster one, which moves that branch alone earlier; passes
+# repeat while a register is late. A branch with no delay cell below its
+# gate is reported and left.
+set insertion_limit 4.0
+set skew_limit 0.7
+set trim_margin 0.03
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set time [late_arrival $pin]
+        if {$time ne ""} {
+            lappend arrivals [list $time $pin]
+        }
+    }
+    return $arrivals
+}
+proc upstream_delay_cell {pin} {
+    global faster
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set step 0} {$step < 12} {incr step} {
+        set cell [driver_inst $net]
+        if {$cell eq ""} {
+            return ""
+        }
+        set master [string map {sky130_fd_sc_hd__ {}} [[$cell getMaster] getName]]
+        if {[dict exists $faster $master]} {
+            return $cell
+        }
+        if {[string match *dlclkp* $master] || [$cell findITerm A] eq "NULL"} {
+            return ""
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+set register_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    sta::find_timing -full_update
+    set arrivals [register_arrivals]
+    if {![llength $arrivals]} {
+        error "skew_trim: no register clock pin is reached by clk"
+    }
+    set times [lmap entry $arrivals {lindex $entry 0}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set bound [expr {min($insertion_limit, $earliest + $skew_limit) - $trim_margin}]
+    puts [format "skew_trim register pass %d: %.3f to %.3f ns, %.3f ns skew; bound %.3f ns" \
+        $pass $earliest $latest [expr {$latest - $earliest}] $bound]
+    set cells {}
+    set late 0
+    set unmoved 0
+    foreach entry $arrivals {
+        lassign $entry time pin
+        if {$time <= $bound} continue
+        incr late
+        set cell [upstream_delay_cell $pin]
+        if {$cell eq ""} {
+            incr unmoved
+            puts [format "  %s %.3f ns: no delay cell below its clock gate; left as it is" [get_full_name $pin] $time]
+            continue
+        }
+        dict set cells [$cell getName] $cell
+    }
+    if {![dict size $cells]} break
+    foreach cell [dict values $cells] {
+        set master [string map {sky130_fd_sc_hd__ {}} [[$cell getMaster] getName]]
+        set to [dict get $faster $master]
+        if {$to eq $master} continue
+        if {![$cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$to]]} {
+            error "skew_trim: [$cell getName] could not take $to"
+        }
+        dict set swapped [$cell getName] $cell
+        incr register_swaps
+    }
+    puts "  $late registers over the bound, $unmoved with no delay cell; [dict size $cells] delay cells swapped"
+}
+puts "skew_trim: $register_swaps delay-cell swaps on register branches"
 
 if {[dict size $swapped]} {
     set nets {}
