@@ -226,78 +226,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "skew_trim: $register_swaps delay-cell swaps on register branches"
 
-# Trunk antennas
-# The trunk stage repairs the trunks' antennas in three rounds and reports
-# what is left, and the repair passes over a net that already has a diode
-# (GRT-0243). In run r18 three trunk nets kept a met3 side-area ratio over
-# 400 at one gate each (clkgroup_9/A, clkgroup_22/A and clkdly_1087/A, 404
-# to 479), which sign-off's antenna check fails. Each such gate gets a
-# diode beside it, and its net is routed again on met3 and met4 alone, every
-# other net held, as the trunk stage routes them.
-set antenna_report $flow_dir/reports/antenna_trim_before.rpt
-check_antennas -report_file $antenna_report
-set trunk [trunk_nets $block]
-set violations {}
-set report [open $antenna_report]
-set net_name ""
-set pin_name ""
-while {[gets $report line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
-        set pin_name ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-    } elseif {[string match *VIOLATED* $line]} {
-        if {$net_name eq "" || $pin_name eq ""} {
-            error "skew_trim: a violation in $antenna_report without its net and pin"
-        }
-        dict set violations $net_name $pin_name 1
-    }
-}
-close $report
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diode_nets {}
-set new_diodes {}
-dict for {net_name pins} $violations {
-    if {![dict exists $trunk $net_name]} {
-        puts "skew_trim: antenna violation on $net_name, not a trunk net, left"
-        continue
-    }
-    set net [dict get $trunk $net_name]
-    foreach pin_name [dict keys $pins] {
-        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} {
-            error "skew_trim: pin name $pin_name not understood"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "skew_trim: no instance $inst_name"
-        }
-        set box [$inst getBBox]
-        set diode [odb::dbInst_create $block $diode_master trim_antenna_[llength $new_diodes]]
-        $diode setOrient [$inst getOrient]
-        $diode setLocation [$box xMax] [$box yMin]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        lappend new_diodes $diode
-        dict set diode_nets $net_name $net
-        puts "skew_trim: diode [$diode getName] beside $pin_name on trunk net $net_name"
-    }
-}
-if {[llength $new_diodes]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [string match trim_antenna_* [$inst getName]] == 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    move_diodes_off_padded [$diode_master getName]
-    global_connect
-}
-
-if {[dict size $swapped] || [dict size $diode_nets]} {
+if {[dict size $swapped]} {
     set nets {}
     foreach cell [dict values $swapped] {
         foreach iterm [$cell getITerms] {
@@ -307,7 +236,6 @@ if {[dict size $swapped] || [dict size $diode_nets]} {
             }
         }
     }
-    set nets [dict merge $nets $diode_nets]
     global_route -start_incremental
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} {
@@ -315,39 +243,10 @@ if {[dict size $swapped] || [dict size $diode_nets]} {
         }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_trim.rpt
-    if {[dict size $diode_nets]} {
-        set others {}
-        foreach net [$block getNets] {
-            if {[dict exists $diode_nets [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            lappend others $net
-        }
-        # The router keeps one set of held nets for a session (route_held.tcl),
-        # so the swapped cells' nets, held here unrouted, are routed by the
-        # final route of TRIM_STEP=route.
-        hold_nets $others
-        set_routing_layers -signal met3-met4
-        detailed_route -output_drc $flow_dir/reports/route_drc_trim_trunks.rpt -droute_end_iter 30 -verbose 1
-        set markers [detailed_route_num_drvs]
-        release_nets
-        set_routing_layers -signal met1-met4 -clock met3-met4
-        # With every other net routed and held, the via stacks down to the
-        # diodes and gates can meet held wires (run r18: 6 markers, shorts on
-        # met3 at a clkgroup_9 pin). The final route, with nothing held,
-        # clears them and stops on any marker it leaves, and the rule check
-        # counts any trunk segment it moves off met3 and met4.
-        puts "skew_trim: $markers markers after the trunk nets' route, left to the final route"
-        foreach net [dict values $diode_nets] {
-            if {[$net getWire] eq "NULL"} {
-                error "skew_trim: trunk net [$net getName] is not routed"
-            }
-        }
-    } else {
-        hold_trunks
-        detailed_route -output_drc $flow_dir/reports/route_drc_trim.rpt -droute_end_iter 30 -verbose 1
-        release_nets
-    }
+    hold_trunks
+    detailed_route -output_drc $flow_dir/reports/route_drc_trim.rpt -droute_end_iter 30 -verbose 1
+    release_nets
     check_antennas -report_file $flow_dir/reports/antenna_trim.rpt
 }
-puts "skew_trim: [llength $new_diodes] diodes on trunk nets"
 puts "skew_trim: [dict size $swapped] delay cells swapped"
 write_stage 12_trim_swapped
