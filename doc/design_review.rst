@@ -152,8 +152,8 @@ with the same columns.
    * - R27
      - The GF multipliers' XOR trees mapped into NAND2 trees, about four cells to an XOR, which adds cells, nets and congestion.
      - risk
-     - ``SYNTH_KEEP_XOR=1`` (default) maps XOR and XNOR gates to XOR2 and XNOR2 cells ahead of ABC. 48,053 cells against 59,790, starting utilization 45.08% against 45.97% at the frozen outline, placed slack +0.140 against -0.311 ns.
-     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. The full mapping stays.
+     - ``SYNTH_KEEP_XOR=1`` (default) maps XOR and XNOR gates to XOR2 and XNOR2 cells ahead of ABC in the modules that ``SYNTH_XOR_MODULES`` selects, by default every module (``*``). 48,053 cells against 59,790, starting utilization 45.08% against 45.97% at the frozen outline, placed slack +0.140 against -0.311 ns. The GF multipliers alone (``sbd_gf_mult*``, where the NAND trees had made r08's congestion) give 54,890 cells and 45.56%.
+     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. Run r18, the multiplier selection through the whole flow: global route without overflow at 33.1% usage (30.5% in r16), sign-off setup +0.341 ns and hold +0.027 ns, LVS and routing clean, but three clock-trunk antenna violations left by the trunk stage (one at sign-off after a diode step that broke the clock-layer rule and was taken out again), 17 slew pins on two nets, and skew 0.807 ns before the skew trim (0.772 ns after it, set by a macro pin). The default returns to every module, and utilization stays open with r18 as its fourth attempt.
    * - R28
      - Detailed routing started from a global-route estimate at -3.6 ns, and 774 antenna nets appeared only after it, so each antenna round rerouted the whole design (about 35 minutes a round).
      - serious
@@ -239,3 +239,13 @@ with the same columns.
      - serious
      - In the last ECO round, after ``repair_design``, every signal net still over 90% of the design's transition limit or over a capacitance limit on the round's extraction gets a ``buf_8`` beside its driver that takes all its loads, and is routed again. Clock nets, macro drivers and drivers of ``buf_8`` or larger are reported and left.
      - Run r16: two nets split (``u_slots/port1_data[163]`` and ``u_bm/g_lane[9].operand_b[4]``), one left (a ``buf_16`` on a macro address net); sign-off electrical passes, and setup (+0.088 ns) and hold (+0.134 ns) are within 4 ps of r15.
+   * - R45
+     - With XOR2 cells in the GF multipliers only (run r18), the tree left the ECO with ``u_hd_out``'s output registers at up to 4.030 ns and ``u_loc_out``'s at 3.223 ns: 0.807 ns of skew, over both clock targets. The skew trim moved only macro branches.
+     - serious
+     - The skew trim also takes every register later than 4.0 ns or the earliest register plus 0.7 ns, less 30 ps, and swaps the delay cell nearest above its leaf, below its clock gate, for the next faster one, in passes.
+     - Run r18: 53 swaps, 3.223 to 3.899 ns (0.676 ns) at the swap; on the final database 0.772 ns, set by a macro pin that the earlier macro pass had not seen late; running the register pass first is not yet done. On r16's ECO database the pass swaps nothing.
+   * - R46
+     - The trunk stage's antenna repair passes over a net that already has a diode (GRT-0243), and the later stages hold the trunks, so a trunk net left over its ratio stays to sign-off: three in run r18 (met3 side-area ratio 404 to 479 against 400), none in r16.
+     - serious
+     - Open. A diode beside each violating gate with the net routed again on met3 and met4, tried in the skew trim, cleared two of three and moved 11 trunk segments off met3 and met4, and was taken out.
+     - Run r18 (commits 5aeb681 and 608fc71).

@@ -46,9 +46,11 @@ parasitics with the floorplan's clock estimate, so they are estimates.
 
 r17a lands inside the band by 0.06 points, at the cost of 6,837 more cells,
 12.7% more wire and twice the routability inflation. Its worst placed path
-is no longer in the BM: ``u_fill/wr_data[18]`` misses by 0.383 ns, since the
-fill unit's parity and assembly logic now maps to NAND trees, where the
-full mapping meets every placed path (+0.054 ns). r17b misses the band.
+is no longer in the BM: ``u_fill/wr_data[18]`` misses by 0.383 ns, where
+the full mapping meets every placed path (+0.054 ns). This record first put
+that miss down to the fill unit's logic mapping into NAND trees; run r18's
+record reads the path and corrects it: it is the slot select's fanout, and
+``u_fill``'s cell area is the same in both mappings. r17b misses the band.
 
 Neither selection is better than the full mapping by the measures that
 chose it, so the flow keeps XOR2 cells in every module and the starting

@@ -32,8 +32,15 @@ met in both modes at every corner, within 4 ps of r15.
 
 One target of the project's own checks stays open: starting utilization,
 45.08% against 46% +- 0.5 at the frozen outline, from the XOR2 mapping,
-which was kept for its slack and wirelength (runs r09 and r17; it stands in
-`signoff/pending`).
+which was kept for its slack and wirelength (runs r09, r17 and r18; it
+stands in `signoff/pending`). Run r18 took the mapping with XOR2 cells in
+the GF multipliers only (`SYNTH_XOR_MODULES=sbd_gf_mult*`, 45.56%) through
+the whole flow: its clock tree came out of the ECO at 0.807 ns of skew and
+4.030 ns of insertion, and the trunk stage left three clock-trunk nets over
+their antenna ratio. The skew trim now moves late register branches (0.676
+ns at the swap in r18, no change on r16), but the antennas have no repair
+after the trunk stage, so the default stays the full mapping and r16 stays
+the design (runs/r18_xor_in_multipliers.rst).
 
 **RTL freeze** is declared at the RTL of commit 7038496. From here coverage (90% of
 lines and branches) runs in CI, and every later RTL change names the report,
@@ -52,7 +59,7 @@ estimate, and so is every figure that rests on the SRAMs' typical-only view.
 | BM cycles per pattern | <= 82 | 75 (24), 64 (26), 61 (34) | model `--schedule`, bench at 24/26/34 | met |
 | Bench on the final netlist | passes | passes (24 of 24 items) | r16 sign-off `gatesim` | met |
 | Cells | about 37,000 planned; ceiling 74,000 | 48,053 synthesized with the XOR2 mapping | r09 to r16 | planned size corrected to about 60,000 |
-| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only, at -0.383 ns placed slack (r17) | r16, `scripts/utilization.tcl` | missed by 0.92 points |
+| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only (r17, r18), whose routed design r18 misses the antenna check | r16, `scripts/utilization.tcl` | missed by 0.92 points |
 | Insertion delay, core, macros included | <= 4.0 ns | 3.887 ns max, 3.553 ns mean (slow, typical extraction); 1.556 ns (fast) | r16, `scripts/clock_targets.tcl` | met |
 | Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 0.667 ns; -0.271 ns (slow, typical extraction); sign-off's clock checks pass | r16 | met |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 129.6 ps worst | r16 sign-off | met |
@@ -83,8 +90,10 @@ These were found while the checks were written or run, and stand until fixed:
 * The antenna repair does not touch a net that already has a diode (GRT-0243). The ECO lifts such a net's violated met1 or met2 guides two layers up instead (review row R41); a net that breaks met3 at a macro pin has only met4 above and is not lifted. In r14 the second ECO round's repair cleared the five such nets; a lift of met3 to met4, tried on a copy, took them from 5 to 3 and is not in the stage.
 * Setup at the slow corner is met by 88 ps (r16), on one path through a GF multiplier into the delta reduction.
 * The layout uses the flow's copy of the SRAM LEF, whose obstructions along the met4 pin edges come from the kit's GDS, and sign-off reads that copy as the macro's LEF. Sign-off's DRC treats the macros as black boxes, so `scripts/check_macro_edges.py` (in `make signoff`, with a planted-square fault run) checks met3 and met4 width and spacing within 3 um of those edges on the merged GDS; it covers no other layer.
-* The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the hold repair. Skew (0.667 ns in r16) is met only after the skew trim stage swapped one delay cell ahead of a macro's clock leaf; the stage handles no other late branch.
+* The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the hold repair. Skew (0.667 ns in r16) is met only after the skew trim stage swapped one delay cell ahead of a macro's clock leaf. The stage also speeds late register branches (run r18: 53 swaps, from 0.807 to 0.676 ns at the swap), but it cannot delay an early branch: a branch with no delay cell below its gate stays as it is. It runs after the macro pass, so a macro pin that the register swaps leave latest stays (r18 ended at 0.772 ns, set by `g_slot[2].g_macro[0]` `clk1` at 3.995 ns). No repair runs after the swaps, so their effect on hold is judged only at sign-off (r18: +0.027 ns at the fast corner, r16: +0.134 ns; whether the swaps caused the difference was not isolated).
 * The route stages hold the routed trunks as fixed wires, which the router spaces other nets from less strictly: r14's sign-off found three met3 spacing markers there. A last route with nothing held clears them, and could move a trunk wire off met3 and met4, which the rule check would then count (0 in r16).
+* The trunk stage repairs the clock trunks' antennas in three rounds and only reports what is left; the repair passes over a net that already has a diode (GRT-0243), and no later stage touches the held trunks' antennas. r16 ends at 0, but run r18 kept three trunk nets over the met3 side-area ratio (404 to 479 against 400). A diode placed beside each gate in the skew trim, tried on r18, cleared two and moved 11 trunk segments off met3 and met4, and is not in the stage.
+* The CI floorplan check (`scripts/check_floorplan.tcl`) holds starting utilization to 46% +- 1, not the specification's 0.5, since the design is at 45.08%; `scripts/utilization.tcl` in `make signoff` judges the 0.5.
 * Global-route hold repair runs on placement parasitics with a 0.2 ns margin and placed 3,425 hold buffers in r13; r14 to r16 have the same global routes.
 * The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes four times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`); the reserved-track test is written twice. `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13.
 
@@ -98,7 +107,13 @@ open, with its figure and attempts in `signoff/pending` and the run records:
 
 | Item | Figure | Attempts |
 |---|---|---|
-| Starting utilization | 45.08% against 46% +- 0.5 at the frozen outline | no XOR2 cells: 45.97% but -0.311 ns placed slack (r09); XOR2 in the GF multipliers only: 45.56% but 12.7% more placed wire and -0.383 ns placed slack (r17a); XOR2 outside the multipliers only: 45.49% (r17b) |
+| Starting utilization | 45.08% against 46% +- 0.5 at the frozen outline | no XOR2 cells: 45.97% but -0.311 ns placed slack (r09); XOR2 in the GF multipliers only: 45.56% but 12.7% more placed wire and -0.383 ns placed slack (r17a); XOR2 outside the multipliers only: 45.49% (r17b); XOR2 in the GF multipliers only through the whole flow: 45.56%, but 0.807 ns skew and 4.030 ns insertion before the skew trim, and three clock-trunk antenna violations (r18) |
+
+The flow at this commit builds the same design. Synthesis with the default
+`SYNTH_XOR_MODULES=*` writes r16's netlist byte for byte, and the skew
+trim's register pass swaps nothing on r16's ECO database (3.220 to 3.887 ns
+against a bound of 3.890 ns); both were run in folders of their own. A whole
+clean rebuild at this commit was not run.
 
 Closed since r15: slew and capacitance (long nets split in the last ECO
 round, r16). Closed since r13: the clock trunks' layers (0 segments, trunks
@@ -168,8 +183,11 @@ the trunks held (`10_route.odb`). The ECO stage (`make eco`,
 `11_eco.odb`) repairs the routed design on extracted parasitics and runs the
 antenna rounds, twice; the second round also splits, at the driver, each net
 still near its slew or capacitance limit. The skew trim stage (`make trim`, `12_trim.odb`)
-speeds any macro clock branch later than every register and ends with a
-route of the whole design with nothing held, ahead of `final.odb`.
+speeds any macro clock branch later than every register, and any register
+branch later than the clock targets allow (4.0 ns of insertion, 0.7 ns of
+skew, less 30 ps), by swapping the delay cell above its leaf for a faster
+one; it ends with a route of the whole design with nothing held, ahead of
+`final.odb`.
 
 ## Hand-off views
 
