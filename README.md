@@ -37,10 +37,12 @@ stands in `signoff/pending`). Run r18 took the mapping with XOR2 cells in
 the GF multipliers only (`SYNTH_XOR_MODULES=sbd_gf_mult*`, 45.56%) through
 the whole flow: its clock tree came out of the ECO at 0.807 ns of skew and
 4.030 ns of insertion, and the trunk stage left three clock-trunk nets over
-their antenna ratio. The skew trim now moves late register branches (0.676
-ns at the swap in r18, no change on r16), but the antennas have no repair
-after the trunk stage, so the default stays the full mapping and r16 stays
-the design (runs/r18_xor_in_multipliers.rst).
+their antenna ratio. Its sign-off record run ended in SIGNOFF FAIL
+(antenna, slew on two nets, one met4 hole, and the rule check's fault item),
+with setup +0.341 ns. The skew trim now moves late register branches (0.676
+ns at the swap in r18, no change on r16), but the trunk antennas have no
+repair after the trunk stage, so the default stays the full mapping and r16
+stays the design (runs/r18_xor_in_multipliers.rst).
 
 **RTL freeze** is declared at the RTL of commit 7038496. From here coverage (90% of
 lines and branches) runs in CI, and every later RTL change names the report,
@@ -59,7 +61,7 @@ estimate, and so is every figure that rests on the SRAMs' typical-only view.
 | BM cycles per pattern | <= 82 | 75 (24), 64 (26), 61 (34) | model `--schedule`, bench at 24/26/34 | met |
 | Bench on the final netlist | passes | passes (24 of 24 items) | r16 sign-off `gatesim` | met |
 | Cells | about 37,000 planned; ceiling 74,000 | 48,053 synthesized with the XOR2 mapping | r09 to r16 | planned size corrected to about 60,000 |
-| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only (r17, r18), whose routed design r18 misses the antenna check | r16, `scripts/utilization.tcl` | missed by 0.92 points |
+| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only (r17, r18), whose routed design r18 fails sign-off | r16, `scripts/utilization.tcl` | missed by 0.92 points |
 | Insertion delay, core, macros included | <= 4.0 ns | 3.887 ns max, 3.553 ns mean (slow, typical extraction); 1.556 ns (fast) | r16, `scripts/clock_targets.tcl` | met |
 | Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 0.667 ns; -0.271 ns (slow, typical extraction); sign-off's clock checks pass | r16 | met |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 129.6 ps worst | r16 sign-off | met |
