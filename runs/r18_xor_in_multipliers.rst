@@ -25,7 +25,7 @@ synthesized cells, macros out       48,053         54,890
 utilization entering placement      45.08%         45.56%
 global placement HPWL               2,799,050 um   3,154,803 um
 worst slack, detailed placement     +0.054 ns      -0.383 ns
-worst slack after the tree          (r13's)        +0.155 ns
+worst slack after the tree          +0.136 ns      +0.155 ns
 global route, before its repair     -0.799 ns      -0.973 ns
 global route, after its repair      +0.178 ns      +0.167 ns
 global-route hold after repair      -0.003 ns      -0.041 ns
@@ -105,8 +105,8 @@ Trunk antennas
 
 The trunk stage repairs the trunks' antennas in three rounds on their own
 route and reports what is left. In r16 it ended at 0; here it ended at 3
-(26, 6 and 5 nets by round), and the repair passed over them, since each
-already had a diode (GRT-0243). The route and ECO stages hold the trunks,
+(26, 6 and 5 nets by round); its log carries GRT-0243, the repair passing
+over a net that already has a diode. The route and ECO stages hold the trunks,
 so the same three stayed to the end, each over the met3 side-area ratio of
 400 at one gate: ``clkgroup_net_36`` at ``clkdly_1087/A`` (479),
 ``clk_rank_trunk_4`` at ``clkgroup_9/A`` (404) and ``clk_rank_trunk_6`` at
@@ -115,11 +115,12 @@ so the same three stayed to the end, each over the met3 side-area ratio of
 Commit 5aeb681 tried a repair in the skew trim stage: a diode beside each
 such gate, legalized with every other cell locked, and the net routed again
 on met3 and met4 with every other net held, as the trunk stage routes. The
-held route ended with 6 markers (shorts on met3 at ``clkgroup_9``'s pin),
+held route ended with 6 markers (shorts on met3 at the new diode beside
+``clkgroup_9``),
 which the final route, with nothing held, cleared by moving 11 segments of
 ``clkgroup_net_9`` and ``clk_rank_trunk_4`` onto met1 and met2; and
-``clkgroup_net_36`` kept its violation (460), its diode joining another met3
-piece of the net. The rule check then failed on clock layers, so commit
+``clkgroup_net_36`` kept its violation (460): its diode did not change the
+ratio that the check gives for that gate, and why was not found. The rule check then failed on clock layers, so commit
 608fc71 took the step out again.
 
 Clock tree after the trim
@@ -167,8 +168,8 @@ idle power                               5.04%                   4.99%
   ``buf_16`` over their limits and left them (R44's split does not take a
   driver that size); the first net is one of them (``u_slots/net11734``,
   driven by ``place11734``, a ``buf_12``), and the second was not traced.
-* DRC: one met4 hole under 0.2 um2 at (1,795.06, 1,143.78) um, not seen in
-  any earlier run; its cause was not looked into.
+* DRC: one met4 hole under 0.2 um2 at (1,795.06, 1,143.78) um, where r16
+  had none; its cause was not looked into.
 * Faults: the command runs the rule check on the clean database before
   planting its wire, and the rule check failed there on the 11 clock-layer
   segments.
