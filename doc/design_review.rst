@@ -245,7 +245,7 @@ with the same columns.
      - The skew trim also takes every register later than 4.0 ns or the earliest register plus 0.7 ns, less 30 ps, and swaps the delay cell nearest above its leaf, below its clock gate, for the next faster one, in passes.
      - Run r18: 53 swaps, 3.223 to 3.899 ns (0.676 ns) at the swap; on the final database 0.772 ns, set by a macro pin that the earlier macro pass had not seen late; running the register pass first is not yet done. On r16's ECO database the pass swaps nothing.
    * - R46
-     - The trunk stage's antenna repair passes over a net that already has a diode (GRT-0243), and the later stages hold the trunks, so a trunk net left over its ratio stays to sign-off: three in run r18 (met3 side-area ratio 404 to 479 against 400), none in r16.
+     - The trunk stage's antenna repair stops after three rounds, and the later stages hold the trunks, so a trunk net left over its ratio stays to sign-off: three in run r18 after rounds that placed 34, 9 and 7 diodes (met3 side-area ratio 404 to 479 against 400), none in r16.
      - serious
      - Open. A diode beside each violating gate with the net routed again on met3 and met4, tried in the skew trim, cleared two of three and moved 11 trunk segments off met3 and met4, and was taken out.
      - Run r18 (commits 5aeb681 and 608fc71).

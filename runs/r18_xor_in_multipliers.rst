@@ -105,8 +105,8 @@ Trunk antennas
 
 The trunk stage repairs the trunks' antennas in three rounds on their own
 route and reports what is left. In r16 it ended at 0; here it ended at 3
-(26, 6 and 5 nets by round); its log carries GRT-0243, the repair passing
-over a net that already has a diode. The route and ECO stages hold the trunks,
+(26, 6 and 5 nets by round, with 34, 9 and 7 diodes placed), and the stage
+stops after its third round. The route and ECO stages hold the trunks,
 so the same three stayed to the end, each over the met3 side-area ratio of
 400 at one gate: ``clkgroup_net_36`` at ``clkdly_1087/A`` (479),
 ``clk_rank_trunk_4`` at ``clkgroup_9/A`` (404) and ``clk_rank_trunk_6`` at

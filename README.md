@@ -94,7 +94,7 @@ These were found while the checks were written or run, and stand until fixed:
 * The layout uses the flow's copy of the SRAM LEF, whose obstructions along the met4 pin edges come from the kit's GDS, and sign-off reads that copy as the macro's LEF. Sign-off's DRC treats the macros as black boxes, so `scripts/check_macro_edges.py` (in `make signoff`, with a planted-square fault run) checks met3 and met4 width and spacing within 3 um of those edges on the merged GDS; it covers no other layer.
 * The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the hold repair. Skew (0.667 ns in r16) is met only after the skew trim stage swapped one delay cell ahead of a macro's clock leaf. The stage also speeds late register branches (run r18: 53 swaps, from 0.807 to 0.676 ns at the swap), but it cannot delay an early branch: a branch with no delay cell below its gate stays as it is. It runs after the macro pass, so a macro pin that the register swaps leave latest stays (r18 ended at 0.772 ns, set by `g_slot[2].g_macro[0]` `clk1` at 3.995 ns). No repair runs after the swaps, so their effect on hold is judged only at sign-off (r18: +0.027 ns at the fast corner, r16: +0.134 ns; whether the swaps caused the difference was not isolated).
 * The route stages hold the routed trunks as fixed wires, which the router spaces other nets from less strictly: r14's sign-off found three met3 spacing markers there. A last route with nothing held clears them, and could move a trunk wire off met3 and met4, which the rule check would then count (0 in r16).
-* The trunk stage repairs the clock trunks' antennas in three rounds and only reports what is left; the repair passes over a net that already has a diode (GRT-0243), and no later stage touches the held trunks' antennas. r16 ends at 0, but run r18 kept three trunk nets over the met3 side-area ratio (404 to 479 against 400). A diode placed beside each gate in the skew trim, tried on r18, cleared two and moved 11 trunk segments off met3 and met4, and is not in the stage.
+* The trunk stage repairs the clock trunks' antennas in three rounds and only reports what is left, and no later stage touches the held trunks' antennas. r16 ends at 0, but in run r18 the rounds placed 34, 9 and 7 diodes and three trunk nets stayed over the met3 side-area ratio (404 to 479 against 400). A diode placed beside each gate in the skew trim, tried on r18, cleared two and moved 11 trunk segments off met3 and met4, and is not in the stage.
 * The CI floorplan check (`scripts/check_floorplan.tcl`) holds starting utilization to 46% +- 1, not the specification's 0.5, since the design is at 45.08%; `scripts/utilization.tcl` in `make signoff` judges the 0.5.
 * Global-route hold repair runs on placement parasitics with a 0.2 ns margin and placed 3,425 hold buffers in r13; r14 to r16 have the same global routes.
 * The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes four times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`); the reserved-track test is written twice. `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13.
