@@ -194,7 +194,7 @@ leaves behind, late register branches after the ECO, and a few heavy nets
 that the ECO's split does not take. The default goes back to the full
 mapping (r16's netlist, byte for byte), r16 stays the design, and starting
 utilization stays open, with this run as its fourth attempt. What r18 points
-to, not yet done: antenna rounds in the trunk stage that reach nets which
-already have a diode (jumpers, or a diode at each violating gate before its
-route); the register pass ahead of the macro pass in the skew trim; and the
+to, not yet done: antenna rounds in the trunk stage that clear what its
+diodes did not (jumpers with ``repair_antennas -jumper_only``, or more
+rounds); the register pass ahead of the macro pass in the skew trim; and the
 ECO's split extended to ``buf_12`` and ``buf_16`` drivers.
