@@ -424,9 +424,9 @@ Synthesis keeps XOR2 and XNOR2 cells in every module (``SYNTH_XOR_MODULES``
 is ``*``): 48,053 cells and 45.08% starting utilization at the frozen
 outline, outside the 46% +- 0.5 of the target, which stays open. Keeping
 them in the 25 GF multipliers only gives 54,890 cells and 45.56% (run r18),
-but that routed design missed the clock targets until the skew trim moved
-its late register branches, and kept three clock-trunk antenna violations
-(review row R27).
+but that routed design missed the skew target (0.772 ns after the skew
+trim) and failed sign-off on a clock-trunk antenna, slew on two nets and
+one met4 hole (review row R27).
 
 Floorplan
 =========
