@@ -12,12 +12,11 @@ NUM_CORES ?= 4
 # 1 maps two-input XOR and XNOR gates to XOR2 and XNOR2 cells (flow/xor_map.v):
 # 48,053 cells against 59,790 and placed slack +0.14 against -0.31 ns (run r09).
 # SYNTH_XOR_MODULES is the Yosys selection of modules where it does so. In
-# every module (*, the default), starting utilization is 45.08% against the
+# every module (*), starting utilization is 45.08% against the
 # specification's 46% +- 0.5 at the frozen outline; in the GF multipliers
-# only (sbd_gf_mult*), 45.56%, but run r18's routed design with it missed
-# the clock targets before the skew trim and kept three trunk antennas.
+# only (sbd_gf_mult*, the default), 45.56% (runs r17, r18, r19).
 SYNTH_KEEP_XOR ?= 1
-SYNTH_XOR_MODULES ?= *
+SYNTH_XOR_MODULES ?= sbd_gf_mult*
 export TMPDIR ?= /tmp
 
 BUILD := build
@@ -167,6 +166,7 @@ $(STAMPS)/route.hash: HASH_INPUTS = flow/route_trunks.tcl flow/detail_route.tcl 
 	rules/clock_trunks.tcl $(COMMON_TCL)
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(STAMPS)/route.hash
 	$(call run_stage,flow/route_trunks.tcl,10_1_trunks)
+	$(call run_stage,flow/route_trunks.tcl,10_2_lift,TRUNK_STEP=lift)
 	$(call run_stage,flow/detail_route.tcl,10_route)
 
 $(STAMPS)/trim.hash: HASH_INPUTS = flow/skew_trim.tcl flow/route_held.tcl rules/clock_trunks.tcl $(COMMON_TCL)

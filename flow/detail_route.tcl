@@ -6,7 +6,7 @@ source rules/sbd_rules.tcl
 source rules/clock_trunks.tcl
 source flow/route_held.tcl
 set ::clock_tree_built 1
-load_design $flow_dir/10_1_trunks.odb
+load_design $flow_dir/10_2_lift.odb
 file mkdir $flow_dir/reports
 apply_padding
 set block [ord::get_db_block]

@@ -71,8 +71,22 @@ set_dont_use $padded
 # exceed 90% of the design's transition limit or any capacitance limit, on
 # this round's extraction at the slow corner, gets a buf_8 beside its driver
 # that takes all its loads; the router connects both nets afresh below. A
-# driver that is already a buf_8 or larger, a macro or a clock net is
-# reported and left. The first round leaves it out, since its repair changes
+# macro or a clock net is reported and left.
+#
+# A driver that is already a buf_8 or larger gains nothing from a buffer
+# beside it: in run r18 five such nets were left, and two of them failed
+# sign-off's slew limit at the slow corner, a buf_12 (u_slots/place11734)
+# 2.55 ns at a nand2 about 1,000 um away and a buf_16
+# (g_slot[2].g_macro[1] load_slew13613) 1.73 ns at a buf_4 about 800 um
+# away, each across a macro column, whose routes go round the column by the
+# south channel (net11734's guides reach y = 59 um). Their time is in the
+# wire, so such a net with a single load, diodes aside, and that load not a
+# macro, gets its buf_8 at the middle of its global route instead: the
+# centre of the guide whose Manhattan distances to the driver and to the
+# load differ least. The guides keep to the channels, so the buffer lands
+# beside the route and the placer legalizes it there. The other three of
+# r18 (a buf_16 to four clock gates, a buf_12 to four buffers spread over
+# 750 um, a buf_16 to two macros) passed sign-off and are left. The first round leaves it out, since its repair changes
 # most of the nets that the split would see (four split there against two in
 # the last round, on the databases of run r15). The timer keeps the
 # extracted load on the driver pin until the next extraction, so the
@@ -90,6 +104,42 @@ proc limit_violators {checks} {
         }
     }
     return $pins
+}
+
+# The centre of the guide of net that lies nearest the middle of its route
+# from the driver at (x, y) to its load, in database units; empty unless the
+# net has guides and a single load that is not a macro, diodes aside.
+proc route_middle {net x y} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [string match *__diode_* [$master getName]]} continue
+        if {[$master isBlock]} {
+            return ""
+        }
+        lappend loads $iterm
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    lassign [[lindex $loads 0] getAvgXY] ok tx ty
+    if {!$ok} {
+        error "route_middle: no location for the load of [$net getName]"
+    }
+    set best ""
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set gx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set gy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set gap [expr {abs((abs($gx - $x) + abs($gy - $y)) - (abs($gx - $tx) + abs($gy - $ty)))}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $gx $gy]
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    return [lrange $best 1 2]
 }
 
 proc split_long_nets {sdc} {
@@ -121,8 +171,7 @@ proc split_long_nets {sdc} {
             }
         }
         set master [expr {$driver eq "" ? "" : [[$driver getInst] getMaster]}]
-        if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$master isBlock] ||
-            [regexp {__(buf|clkbuf)_(8|12|16)$} [$master getName]]} {
+        if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$master isBlock]} {
             puts "eco: [$net getName] over its limits, left ([expr {$master eq {} ? {no driver} : [$master getName]}])"
             continue
         }
@@ -130,12 +179,24 @@ proc split_long_nets {sdc} {
         if {!$ok} {
             error "eco: no location for the driver of [$net getName]"
         }
+        set where "at the driver"
+        if {[regexp {__(buf|clkbuf)_(8|12|16)$} [$master getName]]} {
+            set middle [route_middle $net $x $y]
+            if {$middle eq ""} {
+                puts "eco: [$net getName] over its limits, left ([$master getName], not one load or no guides)"
+                continue
+            }
+            lassign $middle x y
+            set where "at the middle of its route"
+        }
         set micron [$block getDbUnitsPerMicron]
         incr count
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
             -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
             -buffer_name eco_split -net_name eco_split_net
-        puts "eco: [$net getName] driven by [[$driver getInst] getName] ([$master getName]): split"
+        puts [format "eco: %s driven by %s (%s): split %s (%.1f, %.1f)" [$net getName] \
+            [[$driver getInst] getName] [$master getName] $where \
+            [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     }
     return $count
 }

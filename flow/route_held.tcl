@@ -154,6 +154,149 @@ proc macro_pin_room {} {
     return $made
 }
 
+# Trunk gates lifted to met4
+# A diode joins a trunk net wherever the router finds the net, and with the
+# trunks on met3 and met4 alone that is often through met4, so that the
+# diode is not on the met3 island of the gate it was placed for. In run r18
+# three gates kept their met3 rule (side area 404 to 479 against 400)
+# through three rounds that placed 34, 9 and 7 diodes, and six rounds left
+# two, each with the same ratio round after round; a jumper round placed
+# nothing (met4 runs across met3). The driver's own diffusion joins the
+# island at met4, where the required ratio is over 4,000. So for each gate
+# still over on met3, met3 is obstructed in a ring round its pin, 4 um out,
+# leaving a window 0.7 um round each trunk pin inside it, the net's met3
+# guides there gain a via guide and a met4 guide, and its wire goes: the
+# router then reaches the pin by a via stack from met4, and the gate's met3
+# island is its landing. The router does not see an obstruction made after
+# its first call in a session (tried on r18: the same route came back), so
+# this runs in a session of its own after the trunks' (lift_trunks).
+proc antenna_pins {report} {
+    set pins {}
+    set file [open $report]
+    set net ""
+    set pin ""
+    set layer ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+            set layer ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            set layer ""
+        } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq "" || $pin eq "" || $layer eq ""} {
+                error "antenna_pins: a violation without its net, pin or layer in $report"
+            }
+            lappend pins [list $net $pin $layer]
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+
+proc ring_obstructions {layer ox1 oy1 ox2 oy2 windows} {
+    set block [ord::get_db_block]
+    set xs [list $ox1 $ox2]
+    set ys [list $oy1 $oy2]
+    foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        lappend xs [expr {max($ox1, min($ox2, $wx1))}] [expr {max($ox1, min($ox2, $wx2))}]
+        lappend ys [expr {max($oy1, min($oy2, $wy1))}] [expr {max($oy1, min($oy2, $wy2))}]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set made {}
+    for {set j 0} {$j + 1 < [llength $ys]} {incr j} {
+        set y1 [lindex $ys $j]
+        set y2 [lindex $ys [expr {$j + 1}]]
+        set run ""
+        for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
+            set x1 [lindex $xs $i]
+            set x2 [lindex $xs [expr {$i + 1}]]
+            set open 0
+            foreach window $windows {
+                lassign $window wx1 wy1 wx2 wy2
+                if {$x1 >= $wx1 && $x2 <= $wx2 && $y1 >= $wy1 && $y2 <= $wy2} {
+                    set open 1
+                    break
+                }
+            }
+            if {!$open && $run eq ""} {
+                set run $x1
+            } elseif {$open && $run ne ""} {
+                lappend made [odb::dbObstruction_create $block $layer $run $y1 $x1 $y2]
+                set run ""
+            }
+        }
+        if {$run ne ""} {
+            lappend made [odb::dbObstruction_create $block $layer $run $y1 [lindex $xs end] $y2]
+        }
+    }
+    return $made
+}
+
+# Returns the ring obstructions.
+proc lift_trunk_pins {report trunk} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set met3 [$tech findLayer met3]
+    set met4 [$tech findLayer met4]
+    set reach [expr {4 * $dbu}]
+    set room [expr {round(0.7 * $dbu)}]
+    set made {}
+    set nets {}
+    foreach entry [antenna_pins $report] {
+        lassign $entry name pin layer
+        if {$layer ne "met3"} continue
+        if {![dict exists $trunk $name]} {
+            error "lift_trunk_pins: $name is not a trunk net"
+        }
+        set net [dict get $trunk $name]
+        set iterm ""
+        foreach candidate [$net getITerms] {
+            if {"[[$candidate getInst] getName]/[[$candidate getMTerm] getName]" eq [string map {\\ {}} $pin]} {
+                set iterm $candidate
+            }
+        }
+        if {$iterm eq ""} {
+            error "lift_trunk_pins: $pin is not on $name"
+        }
+        set box [$iterm getBBox]
+        set ox1 [expr {[$box xMin] - $reach}]
+        set oy1 [expr {[$box yMin] - $reach}]
+        set ox2 [expr {[$box xMax] + $reach}]
+        set oy2 [expr {[$box yMax] + $reach}]
+        # Every trunk pin inside the ring keeps its window.
+        set windows {}
+        foreach other [dict values $trunk] {
+            foreach candidate [$other getITerms] {
+                set pbox [$candidate getBBox]
+                if {[$pbox xMax] < $ox1 || [$pbox xMin] > $ox2 || [$pbox yMax] < $oy1 || [$pbox yMin] > $oy2} continue
+                lappend windows [list [expr {[$pbox xMin] - $room}] [expr {[$pbox yMin] - $room}] \
+                    [expr {[$pbox xMax] + $room}] [expr {[$pbox yMax] + $room}]]
+            }
+        }
+        lappend made {*}[ring_obstructions $met3 $ox1 $oy1 $ox2 $oy2 $windows]
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ne $met3} continue
+            set gbox [$guide getBox]
+            if {[$gbox xMax] < $ox1 || [$gbox xMin] > $ox2 || [$gbox yMax] < $oy1 || [$gbox yMin] > $oy2} continue
+            set cell [odb::new_Rect [$gbox xMin] [$gbox yMin] [$gbox xMax] [$gbox yMax]]
+            odb::dbGuide_create $net $met3 $met4 $cell 0
+            odb::dbGuide_create $net $met4 $met4 $cell 0
+        }
+        dict set nets $name $net
+        puts "trunk gate lifted to met4: $pin on $name"
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $made
+}
+
 proc route_trunks {diode_master} {
     set block [ord::get_db_block]
     set trunk [trunk_nets $block]
@@ -198,6 +341,48 @@ proc route_trunks {diode_master} {
         }
     }
     puts "trunks: [dict size $trunk] nets routed on met3 and met4, $left antenna violations left"
+}
+
+# The lift's session: the trunks as routed, every other net held, the rings
+# and the room at the macro pins made before the router's first call.
+proc lift_trunks {} {
+    set block [ord::get_db_block]
+    set trunk [trunk_nets $block]
+    set report $::flow_dir/reports/antenna_trunks_lift.rpt
+    if {![check_antennas -report_file $report]} {
+        puts "trunks: no antenna violations, nothing lifted"
+        return
+    }
+    set rings [lift_trunk_pins $report $trunk]
+    if {![llength $rings]} {
+        puts "trunks: no gate over its met3 ratio, nothing lifted"
+        return
+    }
+    set room [macro_pin_room]
+    set others {}
+    foreach net [$block getNets] {
+        if {[dict exists $trunk [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend others $net
+    }
+    hold_nets $others
+    set_routing_layers -signal met3-met4
+    detailed_route -output_drc $::flow_dir/reports/route_drc_trunks_lift.rpt -droute_end_iter 30 -verbose 1
+    set markers [detailed_route_num_drvs]
+    foreach obstruction [concat $rings $room] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    release_nets
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    if {$markers > 0} {
+        error "lift_trunks: $markers markers after the lifted gates' route"
+    }
+    foreach net [dict values $trunk] {
+        if {[$net getWire] eq "NULL"} {
+            error "lift_trunks: trunk net [$net getName] is not routed"
+        }
+    }
+    set left [check_antennas -report_file $::flow_dir/reports/antenna_trunks.rpt]
+    puts "trunks: [llength $rings] ring obstructions, $left antenna violations left"
 }
 
 # Holds every routed trunk net until release_nets. A trunk net that lost its

@@ -6,6 +6,17 @@ source rules/sbd_rules.tcl
 source rules/clock_trunks.tcl
 source flow/route_held.tcl
 set ::clock_tree_built 1
+
+# TRUNK_STEP=lift: the gates still over their met3 antenna ratio, lifted to
+# met4 in a session of their own (lift_trunks)
+if {[info exists ::env(TRUNK_STEP)] && $::env(TRUNK_STEP) eq "lift"} {
+    load_design $flow_dir/10_1_trunks.odb
+    apply_padding
+    lift_trunks
+    write_stage 10_2_lift
+    exit
+}
+
 load_design $flow_dir/9_grt.odb
 file mkdir $flow_dir/reports
 apply_padding

@@ -96,49 +96,6 @@ if {[llength $macro_pins] != 12} {
 
 set faster {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s18_1 clkdlybuf4s15_1}
 set swapped {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-    sta::find_timing -full_update
-    set register_max ""
-    foreach pin [all_registers -clock_pins] {
-        # The macros are registers to STA too.
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-        set time [late_arrival $pin]
-        if {$time ne "" && ($register_max eq "" || $time > $register_max)} {
-            set register_max $time
-        }
-    }
-    if {$register_max eq ""} {
-        error "skew_trim: no register clock pin is reached by clk"
-    }
-    puts [format "skew_trim pass %d: latest register %.3f ns" $pass $register_max]
-    set changed 0
-    foreach iterm $macro_pins {
-        set time [late_arrival [sta::find_pin [$iterm getName]]]
-        if {$time eq ""} {
-            error "skew_trim: no clk arrival at [$iterm getName]"
-        }
-        if {$time <= $register_max} continue
-        set leaf [driver_inst [$iterm getNet]]
-        set cell [driver_inst [[$leaf findITerm A] getNet]]
-        set master [string map {sky130_fd_sc_hd__ {}} [[$cell getMaster] getName]]
-        set fanout [llength [[[$cell findITerm X] getNet] getITerms]]
-        set next [dict exists $faster $master]
-        puts [format "  %s %.3f ns, %.3f ns late; leaf %s fed by %s (%s)" [$iterm getName] $time \
-            [expr {$time - $register_max}] [$leaf getName] [$cell getName] $master]
-        if {!$next || $fanout != 2} {
-            puts "  no delay cell feeds this leaf alone; left as it is"
-            continue
-        }
-        set to sky130_fd_sc_hd__[dict get $faster $master]
-        if {![$cell swapMaster [[ord::get_db] findMaster $to]]} {
-            error "skew_trim: [$cell getName] could not take $to"
-        }
-        puts "  [$cell getName]: $master to [dict get $faster $master]"
-        dict set swapped [$cell getName] $cell
-        set changed 1
-    }
-    if {!$changed} break
-}
 
 # Register branches
 # The clock target check (scripts/clock_targets.tcl) holds every register to
@@ -225,6 +182,55 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     puts "  $late registers over the bound, $unmoved with no delay cell; [dict size $cells] delay cells swapped"
 }
 puts "skew_trim: $register_swaps delay-cell swaps on register branches"
+
+# Macro branches, after the register branches: in run r18 the macro pass ran
+# first and a macro pin (g_slot[2].g_macro[0] clk1, 3.995 ns) that was not
+# late against the registers before their swaps set the final skew after
+# them, 0.772 ns. So the macro pins are held to the latest register as the
+# register pass leaves it.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::find_timing -full_update
+    set register_max ""
+    foreach pin [all_registers -clock_pins] {
+        # The macros are registers to STA too.
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set time [late_arrival $pin]
+        if {$time ne "" && ($register_max eq "" || $time > $register_max)} {
+            set register_max $time
+        }
+    }
+    if {$register_max eq ""} {
+        error "skew_trim: no register clock pin is reached by clk"
+    }
+    puts [format "skew_trim pass %d: latest register %.3f ns" $pass $register_max]
+    set changed 0
+    foreach iterm $macro_pins {
+        set time [late_arrival [sta::find_pin [$iterm getName]]]
+        if {$time eq ""} {
+            error "skew_trim: no clk arrival at [$iterm getName]"
+        }
+        if {$time <= $register_max} continue
+        set leaf [driver_inst [$iterm getNet]]
+        set cell [driver_inst [[$leaf findITerm A] getNet]]
+        set master [string map {sky130_fd_sc_hd__ {}} [[$cell getMaster] getName]]
+        set fanout [llength [[[$cell findITerm X] getNet] getITerms]]
+        set next [dict exists $faster $master]
+        puts [format "  %s %.3f ns, %.3f ns late; leaf %s fed by %s (%s)" [$iterm getName] $time \
+            [expr {$time - $register_max}] [$leaf getName] [$cell getName] $master]
+        if {!$next || $fanout != 2} {
+            puts "  no delay cell feeds this leaf alone; left as it is"
+            continue
+        }
+        set to sky130_fd_sc_hd__[dict get $faster $master]
+        if {![$cell swapMaster [[ord::get_db] findMaster $to]]} {
+            error "skew_trim: [$cell getName] could not take $to"
+        }
+        puts "  [$cell getName]: $master to [dict get $faster $master]"
+        dict set swapped [$cell getName] $cell
+        set changed 1
+    }
+    if {!$changed} break
+}
 
 if {[dict size $swapped]} {
     set nets {}
