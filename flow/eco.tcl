@@ -268,6 +268,14 @@ detailed_route -output_drc $flow_dir/reports/route_drc_$::env(ECO_OUT).rpt -drou
 # pins; elsewhere they move to the two layers above, and its wire goes, so
 # that the router takes the run higher and the gate's island on that layer
 # stays short.
+#
+# Every guide on or below the highest violated layer moves, not only those
+# of the violated layer: in run r19 the first ECO round lifted net13720's
+# met1 and its next round its met2, and the router stopped on DRT-0218
+# ("guide is not connected to design"), since met1 guides outside the pins'
+# cells (the repair's global route had routed the net again) were left with
+# no met2 to reach. A guide kept at a pin climbs through each layer up to
+# the first lifted one.
 proc antenna_violations {report} {
     set violated {}
     set file [open $report]
@@ -297,18 +305,27 @@ proc lift_guides {net layers} {
         list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
     set order {met1 met2 met3 met4}
+    set top -1
+    foreach layer $layers {
+        if {$layer in {met1 met2}} {
+            set top [expr {max($top, [lsearch $order $layer])}]
+        }
+    }
     set lifted 0
     set changed 0
+    if {$top < 0} {
+        return 0
+    }
+    set up1 [$tech findLayer [lindex $order [expr {$top + 1}]]]
+    set up2 [$tech findLayer [lindex $order [expr {$top + 2}]]]
     foreach guide [$net getGuides] {
         set layer [[$guide getLayer] getName]
-        if {$layer ni $layers || $layer ni {met1 met2}} continue
+        set level [lsearch $order $layer]
+        if {$level < 0 || $level > $top} continue
         set box [$guide getBox]
         set via [$guide getViaLayer]
         set term [$guide isConnectedToTerm]
         set jumper [$guide isJumper]
-        set level [lsearch $order $layer]
-        set up1 [$tech findLayer [lindex $order [expr {$level + 1}]]]
-        set up2 [$tech findLayer [lindex $order [expr {$level + 2}]]]
         odb::dbGuide_destroy $guide
         set changed 1
         for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
@@ -335,7 +352,14 @@ proc lift_guides {net layers} {
                     set kept [odb::dbGuide_create $net [$tech findLayer $layer] $via $cell 0]
                     $kept setIsConnectedToTerm $term
                     $kept setIsJumper $jumper
-                    odb::dbGuide_create $net [$tech findLayer $layer] $up1 $cell 0
+                    for {set step $level} {$step <= $top} {incr step} {
+                        set here [$tech findLayer [lindex $order $step]]
+                        set above [$tech findLayer [lindex $order [expr {$step + 1}]]]
+                        odb::dbGuide_create $net $here $above $cell 0
+                        if {$step < $top} {
+                            odb::dbGuide_create $net $above $above $cell 0
+                        }
+                    }
                 } else {
                     incr lifted
                 }
