@@ -27,7 +27,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 .PHONY: help
 help:
-	@echo "Flow:   synth floorplan place cts grt route eco trim finish gds views pictures"
+	@echo "Flow:   synth floorplan place cts grt route eco antenna trim finish gds views pictures"
 	@echo "Checks: ci-flow check-floorplan check-rules"
 	@echo "Tests:  model bench bench-mults signoff-function signoff-early signoff ci"
 	@echo "NUM_CORES=$(NUM_CORES) pins the thread count of every tool."
@@ -169,8 +169,12 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(STAMPS)/route.hash
 	$(call run_stage,flow/route_trunks.tcl,10_2_lift,TRUNK_STEP=lift)
 	$(call run_stage,flow/detail_route.tcl,10_route)
 
+$(STAMPS)/antenna.hash: HASH_INPUTS = flow/antenna_rounds.tcl flow/route_held.tcl rules/clock_trunks.tcl $(COMMON_TCL)
+$(FLOW_DIR)/11_antenna.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/antenna.hash
+	$(call run_stage,flow/antenna_rounds.tcl,11_antenna)
+
 $(STAMPS)/trim.hash: HASH_INPUTS = flow/skew_trim.tcl flow/route_held.tcl rules/clock_trunks.tcl $(COMMON_TCL)
-$(FLOW_DIR)/12_trim.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/trim.hash
+$(FLOW_DIR)/12_trim.odb: $(FLOW_DIR)/11_antenna.odb $(STAMPS)/trim.hash
 	$(call run_stage,flow/skew_trim.tcl,12_trim_extract,TRIM_STEP=extract)
 	$(call run_stage,flow/skew_trim.tcl,12_trim_swap,TRIM_STEP=trim)
 	$(call run_stage,flow/skew_trim.tcl,12_trim,TRIM_STEP=route)
@@ -179,11 +183,12 @@ $(STAMPS)/finish.hash: HASH_INPUTS = flow/finish.tcl $(COMMON_TCL)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/12_trim.odb $(STAMPS)/finish.hash
 	$(call run_stage,flow/finish.tcl,final)
 
-.PHONY: cts grt route eco trim finish
+.PHONY: cts grt route eco antenna trim finish
 cts: $(FLOW_DIR)/8_cts.odb
 grt: $(FLOW_DIR)/9_grt.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/11_eco.odb
+antenna: $(FLOW_DIR)/11_antenna.odb
 trim: $(FLOW_DIR)/12_trim.odb
 finish: $(FLOW_DIR)/final.odb
 

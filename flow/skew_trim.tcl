@@ -11,7 +11,8 @@
 # (clkdlybuf4s50, s25, s18, s15), while the pin is still late. The wires of
 # the swapped cells' nets go and are routed again with the trunks held.
 #
-# TRIM_STEP=extract writes the parasitics of 11_eco with the platform's
+# TRIM_STEP=extract writes the parasitics of 11_antenna (the ECO's database
+# after its last antenna rounds, flow/antenna_rounds.tcl) with the platform's
 # typical rules, the extraction of the final database, in a session of its
 # own (extraction changes the router's wires); TRIM_STEP=trim reads them and
 # writes 12_trim_swapped.
@@ -26,10 +27,10 @@ source flow/common.tcl
 set ::clock_tree_built 1
 
 if {$::env(TRIM_STEP) eq "extract"} {
-    read_db $flow_dir/11_eco.odb
+    read_db $flow_dir/11_antenna.odb
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $flow_dir/reports/11_eco_typical.spef
+    write_spef $flow_dir/reports/11_antenna_typical.spef
     exit
 }
 
@@ -51,8 +52,8 @@ if {$::env(TRIM_STEP) eq "route"} {
     exit
 }
 
-load_design $flow_dir/11_eco.odb
-read_spef $flow_dir/reports/11_eco_typical.spef
+load_design $flow_dir/11_antenna.odb
+read_spef $flow_dir/reports/11_antenna_typical.spef
 apply_padding
 set block [ord::get_db_block]
 
