@@ -141,6 +141,62 @@ proc upstream_delay_cell {pin} {
     }
     return ""
 }
+# The clock gate above a register pin, or an empty string
+proc gate_above {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set step 0} {$step < 12} {incr step} {
+        set cell [driver_inst $net]
+        if {$cell eq "" || [$cell findITerm A] eq "NULL" && ![string match *dlclkp* [[$cell getMaster] getName]]} {
+            return ""
+        }
+        if {[string match *dlclkp* [[$cell getMaster] getName]]} {
+            return $cell
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+# Balancing buffers above a gate
+# Where a late register has no delay cell below its clock gate, the tree
+# stage's balancing may sit above the gate instead: in run r19 the 74
+# u_bm/out_sigma registers (up to 3.947 ns against a bound of 3.886 ns)
+# hang below sdlclkp gates fed through chains of clkbuf_2 cells (clkdly_*)
+# that drive that gate alone. The chain's last buffer, next to the gate, is
+# taken out and the gate's clock pin joins the buffer's input net, which is
+# routed again. Only a clkdly_ buffer whose output drives that gate alone and
+# whose input is driven by another buffer is taken, so the gate keeps a
+# driver on the trunk and no other branch moves.
+proc bypass_candidate {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    if {[llength [$net getITerms]] != 2} {
+        return ""
+    }
+    set cell [driver_inst $net]
+    if {$cell eq "" || ![string match clkdly_* [$cell getName]] ||
+        ![regexp {__clkbuf_[0-9]+$} [[$cell getMaster] getName]]} {
+        return ""
+    }
+    set above [driver_inst [[$cell findITerm A] getNet]]
+    if {$above eq "" || ![regexp {__(clk)?(buf|dlybuf4s[0-9]+)_[0-9]+$} [[$above getMaster] getName]]} {
+        return ""
+    }
+    return $cell
+}
+proc bypass_buffer {cell} {
+    set in_net [[$cell findITerm A] getNet]
+    set out_net [[$cell findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $cell} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out_net
+    return $in_net
+}
+set bypassed {}
+
 set register_swaps 0
 for {set pass 1} {$pass <= 4} {incr pass} {
     sta::find_timing -full_update
@@ -155,6 +211,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     puts [format "skew_trim register pass %d: %.3f to %.3f ns, %.3f ns skew; bound %.3f ns" \
         $pass $earliest $latest [expr {$latest - $earliest}] $bound]
     set cells {}
+    set bypass {}
     set late 0
     set unmoved 0
     foreach entry $arrivals {
@@ -163,13 +220,28 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         incr late
         set cell [upstream_delay_cell $pin]
         if {$cell eq ""} {
+            set gate [gate_above $pin]
+            set buffer [expr {$gate eq "" ? "" : [bypass_candidate $gate]}]
+            if {$buffer ne ""} {
+                dict set bypass [$buffer getName] [list $buffer $gate]
+                continue
+            }
             incr unmoved
-            puts [format "  %s %.3f ns: no delay cell below its clock gate; left as it is" [get_full_name $pin] $time]
+            puts [format "  %s %.3f ns: no delay cell below its clock gate and none to take out above it; left as it is" \
+                [get_full_name $pin] $time]
             continue
         }
         dict set cells [$cell getName] $cell
     }
-    if {![dict size $cells]} break
+    dict for {name entry} $bypass {
+        lassign $entry buffer gate
+        set master [[$buffer getMaster] getName]
+        # A later pass may take out the buffer above, whose output net is
+        # this one's input: nets are kept by name and looked up at the end.
+        dict set bypassed $name [[bypass_buffer $buffer] getName]
+        puts "  $name ($master) above [$gate getName] taken out"
+    }
+    if {![dict size $cells] && ![dict size $bypass]} break
     foreach cell [dict values $cells] {
         set master [string map {sky130_fd_sc_hd__ {}} [[$cell getMaster] getName]]
         set to [dict get $faster $master]
@@ -180,9 +252,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         dict set swapped [$cell getName] $cell
         incr register_swaps
     }
-    puts "  $late registers over the bound, $unmoved with no delay cell; [dict size $cells] delay cells swapped"
+    puts "  $late registers over the bound, $unmoved with no delay cell; [dict size $cells] delay cells swapped, [dict size $bypass] taken out"
 }
-puts "skew_trim: $register_swaps delay-cell swaps on register branches"
+puts "skew_trim: $register_swaps delay-cell swaps on register branches, [dict size $bypassed] buffers above gates taken out"
 
 # Macro branches, after the register branches: in run r18 the macro pass ran
 # first and a macro pin (g_slot[2].g_macro[0] clk1, 3.995 ns) that was not
@@ -233,8 +305,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {!$changed} break
 }
 
-if {[dict size $swapped]} {
+if {[dict size $swapped] || [dict size $bypassed]} {
     set nets {}
+    foreach name [lsort -unique [dict values $bypassed]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set nets $name $net
+        }
+    }
     foreach cell [dict values $swapped] {
         foreach iterm [$cell getITerms] {
             set net [$iterm getNet]
