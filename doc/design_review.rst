@@ -153,7 +153,7 @@ with the same columns.
      - The GF multipliers' XOR trees mapped into NAND2 trees, about four cells to an XOR, which adds cells, nets and congestion.
      - risk
      - ``SYNTH_KEEP_XOR=1`` (default) maps XOR and XNOR gates to XOR2 and XNOR2 cells ahead of ABC in the modules that ``SYNTH_XOR_MODULES`` selects, by default every module (``*``). 48,053 cells against 59,790, starting utilization 45.08% against 45.97% at the frozen outline, placed slack +0.140 against -0.311 ns. The GF multipliers alone (``sbd_gf_mult*``, where the NAND trees had made r08's congestion) give 54,890 cells and 45.56%.
-     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. Run r18, the multiplier selection through the whole flow: global route without overflow at 33.1% usage (30.5% in r16), sign-off setup +0.341 ns and hold +0.027 ns, LVS and routing clean, but three clock-trunk antenna violations left by the trunk stage (one at sign-off after a diode step that broke the clock-layer rule and was taken out again), 17 slew pins on two nets, and skew 0.807 ns before the skew trim (0.772 ns after it, set by a macro pin). The default returns to every module, and utilization stays open with r18 as its fourth attempt.
+     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. Run r18, the multiplier selection through the whole flow: global route without overflow at 33.1% usage (30.5% in r16), sign-off setup +0.341 ns and hold +0.027 ns, LVS and routing clean, but three clock-trunk antenna violations left by the trunk stage (one at sign-off after a diode step that broke the clock-layer rule and was taken out again), 17 slew pins on two nets, and skew 0.807 ns before the skew trim (0.772 ns after it, set by a macro pin). The default returns to every module, and utilization stays open with r18 as its fourth attempt. Run r19, the same selection with the trunk lift (R46), the guide lift (R47), the antenna stage (R48) and the trim's bypass (R49): sign-off setup +0.073 ns, hold +0.015 ns, antenna, DRC and LVS clean, but 7 slew pins and 1 capacitance pin, 17 clock-layer segments and skew 0.724 ns; the default stays every module, and r19 is the fifth attempt.
    * - R28
      - Detailed routing started from a global-route estimate at -3.6 ns, and 774 antenna nets appeared only after it, so each antenna round rerouted the whole design (about 35 minutes a round).
      - serious
@@ -238,14 +238,29 @@ with the same columns.
      - ``repair_design`` judges a net on extracted parasitics but buffers it on a Steiner estimate of its wire, and leaves a net whose route runs far longer than the estimate. ``u_slots/port1_data[163]``, on a padded ``sdfxtp_4`` that the ECO keeps at its size, carried 329.5 fF of extracted wire on a 1,791 um route whose estimate was about 724 um, and failed sign-off's electrical item in r14 and r15 (345 fF against 341.5 fF).
      - serious
      - In the last ECO round, after ``repair_design``, every signal net still over 90% of the design's transition limit or over a capacitance limit on the round's extraction gets a ``buf_8`` beside its driver that takes all its loads, and is routed again. Clock nets, macro drivers and drivers of ``buf_8`` or larger are reported and left.
-     - Run r16: two nets split (``u_slots/port1_data[163]`` and ``u_bm/g_lane[9].operand_b[4]``), one left (a ``buf_16`` on a macro address net); sign-off electrical passes, and setup (+0.088 ns) and hold (+0.134 ns) are within 4 ps of r15.
+     - Run r16: two nets split (``u_slots/port1_data[163]`` and ``u_bm/g_lane[9].operand_b[4]``), one left (a ``buf_16`` on a macro address net); sign-off electrical passes, and setup (+0.088 ns) and hold (+0.134 ns) are within 4 ps of r15. Run r18: a ``buf_12`` net that the split left failed sign-off's electrical item; from r19 a net driven by a ``buf_8`` or larger with one load gets its ``buf_8`` at the middle of its global route (r19: five such nets split there, two at the driver, three ``buf_16`` nets with more than one load left).
    * - R45
      - With XOR2 cells in the GF multipliers only (run r18), the tree left the ECO with ``u_hd_out``'s output registers at up to 4.030 ns and ``u_loc_out``'s at 3.223 ns: 0.807 ns of skew, over both clock targets. The skew trim moved only macro branches.
      - serious
      - The skew trim also takes every register later than 4.0 ns or the earliest register plus 0.7 ns, less 30 ps, and swaps the delay cell nearest above its leaf, below its clock gate, for the next faster one, in passes.
-     - Run r18: 53 swaps, 3.223 to 3.899 ns (0.676 ns) at the swap; on the final database 0.772 ns, set by a macro pin that the earlier macro pass had not seen late; running the register pass first is not yet done. On r16's ECO database the pass swaps nothing.
+     - Run r18: 53 swaps, 3.223 to 3.899 ns (0.676 ns) at the swap; on the final database 0.772 ns, set by a macro pin that the earlier macro pass had not seen late. On r16's ECO database the pass swaps nothing. From r19 the register pass runs first, and where a late register has no delay cell below its gate, the balancing buffer next to the gate above it is taken out (R49). Run r19: 64 swaps and 3 buffers taken out, 3.216 to 3.901 ns (0.685 ns) at the swap, no macro pin later than the registers; on the final database 0.724 ns (FAIL), set by the macro pin ``g_slot[1].g_macro[0]`` ``clk0`` at 3.939 ns, which the macro pass had held only to the latest register (3.901 ns) and which moved after the final route. Holding macro pins to the skew bound is not yet done.
    * - R46
      - The trunk stage's antenna repair stops after three rounds, and the later stages hold the trunks, so a trunk net left over its ratio stays to sign-off: three in run r18 after rounds that placed 34, 9 and 7 diodes (met3 side-area ratio 404 to 479 against 400), none in r16.
      - serious
-     - Open. A diode beside each violating gate with the net routed again on met3 and met4, tried in the skew trim, cleared two of three and moved 11 trunk segments off met3 and met4, and was taken out.
-     - Run r18 (commits 5aeb681 and 608fc71).
+     - Each trunk gate still over its met3 ratio after the trunk stage has met3 obstructed in a ring 4 um round its pin, with a window round each trunk pin inside it; the net's guides there climb to met4 and it is routed again in a session of its own (stage ``10_2_lift``), so that the router reaches the pin by a via stack from met4. A diode beside each gate, tried in the skew trim of r18, cleared two of three and moved 11 trunk segments off met3 and met4, and was taken out.
+     - Run r18 (commits 5aeb681 and 608fc71). On a copy of r18's global route the lift took the three trunk violations to 0. Run r19: three gates lifted, 12 ring obstructions, 0 trunk antenna violations left; sign-off antenna passes.
+   * - R47
+     - The ECO's guide lift moved only the guides of the violated layer. In the first attempt of run r19 one net's met1 was lifted in one antenna round and its met2 in the next; its met1 guides outside the pins' routing cells were left without a path, and the router stopped on DRT-0218.
+     - serious
+     - Every guide on or below the highest violated layer moves up, and a pin's kept guide climbs through each layer to it.
+     - Run r19: both ECO rounds route without a stop (guides lifted on eleven met1 nets and one met2 net in the first round, each once).
+   * - R48
+     - Each ECO round ends after three antenna rounds. A net that the repair gives too few diodes a round stays over the ratio: in run r19 an SRAM address net over met3 at the macro pin took 11 or 12 diodes a round and stayed over through all six (required ratio 3,478 to 13,041 against 16,895). The guide lift does not take a met3 violation at a macro pin.
+     - serious
+     - An antenna stage after the ECO (``flow/antenna_rounds.tcl``) runs further rounds, trunks held, while a net is over the ratio and the rounds make progress, and stops with an error where a round makes none.
+     - Run r19: two rounds (required ratio 14,954, then 16,867), 0 nets over the ratio; sign-off antenna passes, but that net's address pin (``addr0[3]``) ends at 1.71 ns of slew at the slow corner under the diodes of eight rounds, with no electrical repair after the stage (sign-off electrical fails).
+   * - R49
+     - Where the tree stage balanced a branch above its clock gate, the skew trim finds no delay cell below the gate and leaves the branch late: in run r19 the ``u_bm/out_sigma`` registers, below ``sdlclkp`` gates fed through chains of ``clkbuf_2`` cells, stayed at up to 3.947 ns after the swaps, 0.731 ns of skew.
+     - serious
+     - The trim takes out the ``clkdly_`` buffer next to such a gate when it drives that gate alone and is driven by another buffer; the gate joins the buffer's input net, which is routed again with the trunks held.
+     - Run r19: three buffers taken out, skew at the swap 0.685 ns; the trunk nets that lost a buffer were routed with the rest, and the router put 17 segments of them on met1 and met2 (clock-layer count 17, fail). Routing them on met3 and met4 alone is not yet done.

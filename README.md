@@ -32,17 +32,22 @@ met in both modes at every corner, within 4 ps of r15.
 
 One target of the project's own checks stays open: starting utilization,
 45.08% against 46% +- 0.5 at the frozen outline, from the XOR2 mapping,
-which was kept for its slack and wirelength (runs r09, r17 and r18; it
-stands in `signoff/pending`). Run r18 took the mapping with XOR2 cells in
+which was kept for its slack and wirelength (runs r09, r17, r18 and r19; it
+stands in `signoff/pending`). Two runs took the mapping with XOR2 cells in
 the GF multipliers only (`SYNTH_XOR_MODULES=sbd_gf_mult*`, 45.56%) through
-the whole flow: its clock tree came out of the ECO at 0.807 ns of skew and
-4.030 ns of insertion, and the trunk stage left three clock-trunk nets over
-their antenna ratio. Its sign-off record run ended in SIGNOFF FAIL
-(antenna, slew on two nets, one met4 hole, and the rule check's fault item),
-with setup +0.341 ns. The skew trim now moves late register branches (0.676
-ns at the swap in r18, no change on r16), but the trunk antennas have no
-repair after the trunk stage, so the default stays the full mapping and r16
-stays the design (runs/r18_xor_in_multipliers.rst).
+the whole flow. r18 missed on trunk antennas, two heavy nets, a met4 hole
+and skew (runs/r18_xor_in_multipliers.rst). r19 added a repair for each:
+trunk gates lifted to met4, a split at the middle of a long net's route, an
+antenna stage after the ECO and, in the skew trim, the register pass first
+and balancing buffers above late gates taken out. Its antenna, DRC, LVS and
+routing pass, with setup +0.073 ns and hold +0.015 ns, but its sign-off
+record run ended in SIGNOFF FAIL on electrical (7 slew pins, worst 1.71 ns
+on the SRAM address pin that the antenna stage loaded with diodes, and 1
+capacitance pin) and on the rule check's fault item (17 trunk segments off
+met3 and met4, on nets that the trim's bypass left to be routed with the
+rest), and the clock target check fails on skew, 0.724 ns, set by a macro
+pin (runs/r19_trunk_lift.rst). So the default stays the full mapping and
+r16 stays the design.
 
 **RTL freeze** is declared at the RTL of commit 7038496. From here coverage (90% of
 lines and branches) runs in CI, and every later RTL change names the report,
@@ -61,7 +66,7 @@ estimate, and so is every figure that rests on the SRAMs' typical-only view.
 | BM cycles per pattern | <= 82 | 75 (24), 64 (26), 61 (34) | model `--schedule`, bench at 24/26/34 | met |
 | Bench on the final netlist | passes | passes (24 of 24 items) | r16 sign-off `gatesim` | met |
 | Cells | about 37,000 planned; ceiling 74,000 | 48,053 synthesized with the XOR2 mapping | r09 to r16 | planned size corrected to about 60,000 |
-| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only (r17, r18), whose routed design r18 fails sign-off | r16, `scripts/utilization.tcl` | missed by 0.92 points |
+| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only (r17 to r19), whose routed designs r18 and r19 fail sign-off | r16, `scripts/utilization.tcl` | missed by 0.92 points |
 | Insertion delay, core, macros included | <= 4.0 ns | 3.887 ns max, 3.553 ns mean (slow, typical extraction); 1.556 ns (fast) | r16, `scripts/clock_targets.tcl` | met |
 | Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 0.667 ns; -0.271 ns (slow, typical extraction); sign-off's clock checks pass | r16 | met |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 129.6 ps worst | r16 sign-off | met |
@@ -88,16 +93,17 @@ These were found while the checks were written or run, and stand until fixed:
 * The clock target check measures skew as the spread of late arrivals; STA's late-maximum minus early-minimum is larger (2.39 against 1.86 ns on the r05 tree).
 * The idle power figure counts no glitch power.
 * Unit benches reach into the design by hierarchical names.
-* The ECO stage repairs on its own extraction (the kit's max RC rules at the slow corner). `repair_design` buffers on a Steiner estimate of the wire, so its last round splits each net still near its slew or capacitance limit with a `buf_8` beside the driver (review row R44). The split neither moves the loads nor places a buffer along the route, and it leaves nets driven by a `buf_8` or larger, a macro or the clock tree: in r16 it left `net11042`, a `buf_16` on a macro address net, which is within its limits at sign-off. Two earlier trials on r13's routed database are not in the stage: taking the diodes out ahead of the antenna repair crashed it (signal 11), and an electrical round on global-route parasitics after the antenna rounds stopped on RSZ-0074.
-* The antenna repair does not touch a net that already has a diode (GRT-0243). The ECO lifts such a net's violated met1 or met2 guides two layers up instead (review row R41); a net that breaks met3 at a macro pin has only met4 above and is not lifted. In r14 the second ECO round's repair cleared the five such nets; a lift of met3 to met4, tried on a copy, took them from 5 to 3 and is not in the stage.
+* The ECO stage repairs on its own extraction (the kit's max RC rules at the slow corner). `repair_design` buffers on a Steiner estimate of the wire, so its last round splits each net still near its slew or capacitance limit with a `buf_8` (review row R44): at the driver, or at the middle of its global route where a `buf_8` or larger drives one load. It leaves a net driven by a `buf_8` or larger with more than one load, a macro or the clock tree (run r19: three `buf_16` nets left), and it moves no load. Its count line says "split at the driver" for every split net, wherever the buffer went. Two earlier trials on r13's routed database are not in the stage: taking the diodes out ahead of the antenna repair crashed it (signal 11), and an electrical round on global-route parasitics after the antenna rounds stopped on RSZ-0074.
+* The antenna repair does not touch a net that already has a diode (GRT-0243). The ECO lifts such a net's guides on and below its highest violated met1 or met2 layer two layers up instead (review rows R41, R47); a net that breaks met3 at a macro pin has only met4 above and is not lifted, and gets diodes a round at a time: in run r19 one SRAM address net needed eight rounds, the last two in the antenna stage after the ECO (R48). The stage stops with an error when a round makes no progress, and a net that needs more than its six rounds is left for sign-off to report.
 * Setup at the slow corner is met by 88 ps (r16), on one path through a GF multiplier into the delta reduction.
 * The layout uses the flow's copy of the SRAM LEF, whose obstructions along the met4 pin edges come from the kit's GDS, and sign-off reads that copy as the macro's LEF. Sign-off's DRC treats the macros as black boxes, so `scripts/check_macro_edges.py` (in `make signoff`, with a planted-square fault run) checks met3 and met4 width and spacing within 3 um of those edges on the merged GDS; it covers no other layer.
-* The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the hold repair. Skew (0.667 ns in r16) is met only after the skew trim stage swapped one delay cell ahead of a macro's clock leaf. The stage also speeds late register branches (run r18: 53 swaps, from 0.807 to 0.676 ns at the swap), but it cannot delay an early branch: a branch with no delay cell below its gate stays as it is. It runs after the macro pass, so a macro pin that the register swaps leave latest stays (r18 ended at 0.772 ns, set by `g_slot[2].g_macro[0]` `clk1` at 3.995 ns). No repair runs after the swaps, so their effect on hold is judged only at sign-off (r18: +0.027 ns at the fast corner, r16: +0.134 ns; whether the swaps caused the difference was not isolated).
+* The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the hold repair. Skew is met only after the skew trim stage (r16: one delay cell swapped ahead of a macro's clock leaf, 0.667 ns). The stage speeds late register branches first, then macro branches, by swapping the delay cell above a leaf or, where a gate has none below it, by taking out the balancing buffer next to the gate (run r19: 64 swaps and 3 buffers taken out, 0.731 to 0.685 ns at the swap). It cannot delay an early branch, and a late branch with neither stays as it is (r19: 16 `u_bm/out_sigma` registers at up to 3.901 ns, inside the limit). No repair runs after the swaps, so their effect on hold is judged only at sign-off.
 * The route stages hold the routed trunks as fixed wires, which the router spaces other nets from less strictly: r14's sign-off found three met3 spacing markers there. A last route with nothing held clears them, and could move a trunk wire off met3 and met4, which the rule check would then count (0 in r16).
-* The trunk stage repairs the clock trunks' antennas in three rounds and only reports what is left, and no later stage touches the held trunks' antennas. r16 ends at 0, but in run r18 the rounds placed 34, 9 and 7 diodes and three trunk nets stayed over the met3 side-area ratio (404 to 479 against 400). A diode placed beside each gate in the skew trim, tried on r18, cleared two and moved 11 trunk segments off met3 and met4, and is not in the stage.
+* The trunk stage repairs the clock trunks' antennas in three rounds; a trunk gate still over its met3 ratio is then lifted to met4 in a session of its own (review row R46; run r19: three gates, 0 left). The lift takes only met3 violations at a trunk gate; any other trunk violation left after the rounds is reported and left for sign-off.
+* Three steps added for run r19 leave something behind that no later step repairs (runs/r19_trunk_lift.rst): the antenna stage adds diodes with no slew or capacitance repair after it (r19: an SRAM address pin at 1.71 ns); the skew trim's bypass leaves the trunk net that lost a buffer to be routed with the rest, where the router may leave met3 and met4 (r19: 17 segments); and the trim's macro pass holds a macro pin to the latest register, not to the skew bound, with 30 ps of margin for the final route that one pin overran (r19: 0.724 ns). By r16's logged figures none of the three would act on it (its ECO ends at 0 antenna nets, at its trim no register is over the bound, and its one late macro pin was taken by a delay-cell swap, as before); this was not rerun.
 * The CI floorplan check (`scripts/check_floorplan.tcl`) holds starting utilization to 46% +- 1, not the specification's 0.5, since the design is at 45.08%; `scripts/utilization.tcl` in `make signoff` judges the 0.5.
 * Global-route hold repair runs on placement parasitics with a 0.2 ns margin and placed 3,425 hold buffers in r13; r14 to r16 have the same global routes.
-* The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes four times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`); the reserved-track test is written twice. `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13.
+* The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes four times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`); the reserved-track test is written twice. `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13. The antenna repair step (padding, `repair_antennas`, diode moves, placement check) is written three times, in `flow/detail_route.tcl`, `flow/eco.tcl` and `flow/antenna_rounds.tcl`, and the hold of every net but the trunks twice in `flow/route_held.tcl` (`route_trunks`, `lift_trunks`); they stay so, since a shared procedure in a file that the earlier stages read would rebuild r19's stages.
 
 ## Release 1.1
 
@@ -109,13 +115,20 @@ open, with its figure and attempts in `signoff/pending` and the run records:
 
 | Item | Figure | Attempts |
 |---|---|---|
-| Starting utilization | 45.08% against 46% +- 0.5 at the frozen outline | no XOR2 cells: 45.97% but -0.311 ns placed slack (r09); XOR2 in the GF multipliers only: 45.56% but 12.7% more placed wire and -0.383 ns placed slack (r17a); XOR2 outside the multipliers only: 45.49% (r17b); XOR2 in the GF multipliers only through the whole flow: 45.56%, but 0.807 ns skew and 4.030 ns insertion before the skew trim, and three clock-trunk antenna violations (r18) |
+| Starting utilization | 45.08% against 46% +- 0.5 at the frozen outline | no XOR2 cells: 45.97% but -0.311 ns placed slack (r09); XOR2 in the GF multipliers only: 45.56% but 12.7% more placed wire and -0.383 ns placed slack (r17a); XOR2 outside the multipliers only: 45.49% (r17b); XOR2 in the GF multipliers only through the whole flow: 45.56%, but 0.807 ns skew and 4.030 ns insertion before the skew trim, and three clock-trunk antenna violations (r18); the same with the trunk gates lifted, an antenna stage and buffers above late gates taken out: 45.56%, but 7 slew pins and 1 capacitance pin, 17 trunk segments off met3 and met4, and 0.724 ns skew (r19) |
 
-The flow at this commit builds the same design. Synthesis with the default
-`SYNTH_XOR_MODULES=*` writes r16's netlist byte for byte, and the skew
-trim's register pass swaps nothing on r16's ECO database (3.220 to 3.887 ns
-against a bound of 3.890 ns); both were run in folders of their own. A whole
-clean rebuild at this commit was not run.
+The flow at this commit was not run with the default mapping
+(`SYNTH_XOR_MODULES=*`). Synthesis with it writes r16's netlist byte for
+byte (run in a folder of its own at commit 2bb8511, whose synthesis inputs are this commit's). Against the flow of
+commit a8162ba, most steps added since act only on what r16 does not have:
+the trunk lift (r16's trunk stage ends at 0 violations), the antenna stage
+(its ECO ends at 0 nets), and the skew trim's register pass and bypass (on
+r16's ECO database no register is over the bound: 3.220 to 3.887 ns against
+3.890 ns). Two may change it: the last ECO round now splits a net driven by
+a `buf_8` or larger with one load at the middle of its route (r16 left one
+`buf_16` net), and the guide lift now also moves the guides below a
+violated met2. Whether a clean rebuild at this commit gives r16 again is
+not known.
 
 Closed since r15: slew and capacitance (long nets split in the last ECO
 round, r16). Closed since r13: the clock trunks' layers (0 segments, trunks
@@ -180,11 +193,15 @@ and `SIGNOFF_RELEASE=1 make signoff` applies the release bars. The command
 compares a release with the committed record, so the two go in separate
 runs (the script refuses both at once).
 The route stage (`make route`) routes the clock trunks first on met3 and
-met4, every other net held (`build/flow/10_1_trunks.odb`), then the rest with
-the trunks held (`10_route.odb`). The ECO stage (`make eco`,
+met4, every other net held (`build/flow/10_1_trunks.odb`), lifts to met4 any
+trunk gate still over its met3 antenna ratio in a session of its own
+(`10_2_lift.odb`), then routes the rest with the trunks held (`10_route.odb`). The ECO stage (`make eco`,
 `11_eco.odb`) repairs the routed design on extracted parasitics and runs the
-antenna rounds, twice; the second round also splits, at the driver, each net
-still near its slew or capacitance limit. The skew trim stage (`make trim`, `12_trim.odb`)
+antenna rounds, twice; the second round also splits each net still near its
+slew or capacitance limit, at the driver or, for a single load on a `buf_8`
+or larger, at the middle of its global route. The antenna stage (`make
+antenna`, `11_antenna.odb`) runs further antenna rounds while a net is over
+the ratio and the rounds make progress. The skew trim stage (`make trim`, `12_trim.odb`)
 speeds any macro clock branch later than every register, and any register
 branch later than the clock targets allow (4.0 ns of insertion, 0.7 ns of
 skew, less 30 ps), by swapping the delay cell above its leaf for a faster
