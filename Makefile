@@ -170,7 +170,8 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(STAMPS)/route.hash
 	$(call run_stage,flow/route_trunks.tcl,10_2_lift,TRUNK_STEP=lift)
 	$(call run_stage,flow/detail_route.tcl,10_route)
 
-$(STAMPS)/antenna.hash: HASH_INPUTS = flow/antenna_rounds.tcl flow/route_held.tcl rules/clock_trunks.tcl $(COMMON_TCL)
+$(STAMPS)/antenna.hash: HASH_INPUTS = flow/antenna_rounds.tcl flow/route_held.tcl flow/macro_antenna.tcl \
+	rules/clock_trunks.tcl $(COMMON_TCL)
 $(FLOW_DIR)/11_antenna.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/antenna.hash
 	$(call run_stage,flow/antenna_rounds.tcl,11_antenna)
 
@@ -178,6 +179,7 @@ $(STAMPS)/trim.hash: HASH_INPUTS = flow/skew_trim.tcl flow/route_held.tcl rules/
 $(FLOW_DIR)/12_trim.odb: $(FLOW_DIR)/11_antenna.odb $(STAMPS)/trim.hash
 	$(call run_stage,flow/skew_trim.tcl,12_trim_extract,TRIM_STEP=extract)
 	$(call run_stage,flow/skew_trim.tcl,12_trim_swap,TRIM_STEP=trim)
+	$(call run_stage,flow/skew_trim.tcl,12_trim_rest,TRIM_STEP=rest)
 	$(call run_stage,flow/skew_trim.tcl,12_trim,TRIM_STEP=route)
 
 $(STAMPS)/finish.hash: HASH_INPUTS = flow/finish.tcl $(COMMON_TCL)
@@ -198,7 +200,8 @@ finish: $(FLOW_DIR)/final.odb
 # rounds' diodes load nets that the repair had already sized (one net at
 # 154 fF against 81.49 in run r13), so a second round extracts the first
 # round's result and repairs again.
-$(STAMPS)/eco.hash: HASH_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/route_held.tcl rules/clock_trunks.tcl $(COMMON_TCL)
+$(STAMPS)/eco.hash: HASH_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/route_held.tcl flow/macro_antenna.tcl \
+	rules/clock_trunks.tcl $(COMMON_TCL)
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/eco.hash
 	$(call run_stage,flow/eco_extract.tcl,11_eco_extract,ECO_IN=10_route)
 	$(call run_stage,flow/eco.tcl,11_eco_1,ECO_IN=10_route ECO_OUT=11_eco_1 ECO_SPLIT=0)

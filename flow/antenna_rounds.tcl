@@ -10,12 +10,15 @@
 # does not take it. This stage runs further rounds of the same repair, with
 # the trunks held as in the ECO, while a net is over the ratio and the
 # violations fall or their required ratios rise, up to ANTENNA_ROUNDS
-# (default 6). It stops with an error where a round makes no progress.
+# (default 6). It stops with an error where a round makes no progress. A
+# macro input pin over the ratio gets a buffer beside it instead of diodes
+# (flow/macro_antenna.tcl), as in the ECO.
 
 source flow/common.tcl
 source rules/sbd_rules.tcl
 source rules/clock_trunks.tcl
 source flow/route_held.tcl
+source flow/macro_antenna.tcl
 set ::clock_tree_built 1
 load_design $flow_dir/11_eco.odb
 file mkdir $flow_dir/reports
@@ -57,6 +60,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
         error "antenna_rounds: round $round made no progress ($now after $state)"
     }
     set state $now
+    # A macro input pin over the ratio gets a buffer beside it rather than
+    # diodes (flow/macro_antenna.tcl).
+    set pins [macro_antenna_pins $report]
+    if {[llength $pins]} {
+        global_route -start_incremental
+        place_new_cells [buffer_macro_antenna_pins $pins]
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $flow_dir/reports/congestion_11_antenna_$round.rpt
+    }
     set_placement_padding -masters $diode_master -left 1 -right 1
     repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
     move_diodes_off_padded $diode_master

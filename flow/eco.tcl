@@ -5,6 +5,7 @@ source flow/common.tcl
 source rules/sbd_rules.tcl
 source rules/clock_trunks.tcl
 source flow/route_held.tcl
+source flow/macro_antenna.tcl
 set ::clock_tree_built 1
 load_design $flow_dir/$::env(ECO_IN).odb
 file mkdir $flow_dir/reports
@@ -202,6 +203,10 @@ proc split_long_nets {sdc} {
 }
 
 global_route -start_incremental
+set report $flow_dir/reports/antenna_$::env(ECO_OUT)_macro_pins.rpt
+if {[check_antennas -report_file $report]} {
+    puts "eco: [llength [buffer_macro_antenna_pins [macro_antenna_pins $report]]] macro pins buffered"
+}
 repair_design -slew_margin 10 -cap_margin 10
 if {$::env(ECO_SPLIT)} {
     puts "eco: [split_long_nets constraints/sbd_ports.sdc] nets split at the driver"

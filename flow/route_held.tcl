@@ -297,9 +297,21 @@ proc lift_trunk_pins {report trunk} {
     return $made
 }
 
-proc route_trunks {diode_master} {
+# Given nets, route_trunks routes those trunk nets alone in the same way,
+# every other net held, trunks included, with reports named trunks_trim: the
+# skew trim's nets whose buffer it took out (flow/skew_trim.tcl).
+proc route_trunks {diode_master {nets {}}} {
     set block [ord::get_db_block]
-    set trunk [trunk_nets $block]
+    if {[llength $nets]} {
+        set tag trunks_trim
+        set trunk {}
+        foreach net $nets {
+            dict set trunk [$net getName] $net
+        }
+    } else {
+        set tag trunks
+        set trunk [trunk_nets $block]
+    }
     set room [macro_pin_room]
     set others {}
     foreach net [$block getNets] {
@@ -308,10 +320,10 @@ proc route_trunks {diode_master} {
     }
     hold_nets $others
     set_routing_layers -signal met3-met4
-    detailed_route -output_drc $::flow_dir/reports/route_drc_trunks.rpt -droute_end_iter 30 -verbose 1
+    detailed_route -output_drc $::flow_dir/reports/route_drc_$tag.rpt -droute_end_iter 30 -verbose 1
     set markers [detailed_route_num_drvs]
     for {set round 1} {$round <= 3} {incr round} {
-        if {![check_antennas -report_file $::flow_dir/reports/antenna_trunks_$round.rpt]} break
+        if {![check_antennas -report_file $::flow_dir/reports/antenna_${tag}_$round.rpt]} break
         # The repair's global route runs with the flow's own layers: with
         # met3 and met4 alone its next route did not converge (133 shorts
         # through a macro).
@@ -322,11 +334,11 @@ proc route_trunks {diode_master} {
         set_placement_padding -masters $diode_master -left 0 -right 0
         global_connect
         set_routing_layers -signal met3-met4
-        detailed_route -output_drc $::flow_dir/reports/route_drc_trunks_antenna_$round.rpt \
+        detailed_route -output_drc $::flow_dir/reports/route_drc_${tag}_antenna_$round.rpt \
             -droute_end_iter 30 -verbose 1
         set markers [detailed_route_num_drvs]
     }
-    set left [check_antennas -report_file $::flow_dir/reports/antenna_trunks.rpt]
+    set left [check_antennas -report_file $::flow_dir/reports/antenna_$tag.rpt]
     foreach obstruction $room {
         odb::dbObstruction_destroy $obstruction
     }

@@ -6,16 +6,26 @@
 # detailed routing in run r14 one macro pin (g_slot[0].g_macro[1] clk0)
 # arrived 37 ps after the latest register and set the skew, 0.704 ns
 # against 0.7 ns. This stage takes, for each macro clock pin that arrives
-# after the latest register at the slow corner, the delay cell that feeds
-# its leaf alone and swaps it for the next faster one of the same size
-# (clkdlybuf4s50, s25, s18, s15), while the pin is still late. The wires of
-# the swapped cells' nets go and are routed again with the trunks held.
+# after the latest register (or the registers' bound less a margin, below)
+# at the slow corner, the delay cell that feeds its leaf alone and swaps it
+# for the next faster one of the same size (clkdlybuf4s50, s25, s18, s15),
+# or takes out a balancing buffer that feeds it alone, while the pin is
+# still late. The wires of the swapped cells' nets go and are routed again
+# with the trunks held.
 #
 # TRIM_STEP=extract writes the parasitics of 11_antenna (the ECO's database
 # after its last antenna rounds, flow/antenna_rounds.tcl) with the platform's
 # typical rules, the extraction of the final database, in a session of its
 # own (extraction changes the router's wires); TRIM_STEP=trim reads them and
 # writes 12_trim_swapped.
+#
+# Where the trim takes out a buffer above a clock gate, the trunk net that
+# the gate joins is routed on met3 and met4 alone in TRIM_STEP=trim, every
+# other net held (route_trunks in flow/route_held.tcl), which writes
+# 12_trim_trunks; TRIM_STEP=rest routes the swapped cells' nets there with
+# the trunks held and writes 12_trim_swapped. In run r19 the trunk nets that
+# the bypass changed were routed with the rest, and the router put 17 of
+# their segments on met1 and met2 (the rule check's clock-layer count).
 #
 # TRIM_STEP=route then routes the whole design once more with nothing held,
 # in a session of its own, and writes 12_trim. The router spaces a net from
@@ -37,6 +47,21 @@ if {$::env(TRIM_STEP) eq "extract"} {
 source rules/sbd_rules.tcl
 source rules/clock_trunks.tcl
 source flow/route_held.tcl
+
+if {$::env(TRIM_STEP) eq "rest"} {
+    load_design $flow_dir/12_trim_trunks.odb
+    apply_padding
+    hold_trunks
+    detailed_route -output_drc $flow_dir/reports/route_drc_trim.rpt -droute_end_iter 30 -verbose 1
+    set markers [detailed_route_num_drvs]
+    release_nets
+    # Markers between held trunks (from the trunk route above) are not the
+    # router's to see here; any others are left to the final route too.
+    puts "skew_trim: $markers router markers after the trim's route, for the final route"
+    check_antennas -report_file $flow_dir/reports/antenna_trim.rpt
+    write_stage 12_trim_swapped
+    exit
+}
 
 if {$::env(TRIM_STEP) eq "route"} {
     load_design $flow_dir/12_trim_swapped.odb
@@ -167,8 +192,8 @@ proc gate_above {pin} {
 # routed again. Only a clkdly_ buffer whose output drives that gate alone and
 # whose input is driven by another buffer is taken, so the gate keeps a
 # driver on the trunk and no other branch moves.
-proc bypass_candidate {gate} {
-    set net [[$gate findITerm CLK] getNet]
+proc bypass_candidate {gate {pin CLK}} {
+    set net [[$gate findITerm $pin] getNet]
     if {[llength [$net getITerms]] != 2} {
         return ""
     }
@@ -260,10 +285,16 @@ puts "skew_trim: $register_swaps delay-cell swaps on register branches, [dict si
 # first and a macro pin (g_slot[2].g_macro[0] clk1, 3.995 ns) that was not
 # late against the registers before their swaps set the final skew after
 # them, 0.772 ns. So the macro pins are held to the latest register as the
-# register pass leaves it.
+# register pass leaves it, and no later than the registers' bound less a
+# further margin: in run r19 a macro pin held to the latest register
+# (3.901 ns, 15 ps over the bound that registers left unmoved) came out of
+# the final route 38 ps later, at 3.939 ns, 0.724 ns after the earliest
+# register. The macro margin is 40 ps.
+set macro_margin 0.04
 for {set pass 1} {$pass <= 3} {incr pass} {
     sta::find_timing -full_update
     set register_max ""
+    set register_min ""
     foreach pin [all_registers -clock_pins] {
         # The macros are registers to STA too.
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
@@ -271,27 +302,44 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$time ne "" && ($register_max eq "" || $time > $register_max)} {
             set register_max $time
         }
+        if {$time ne "" && ($register_min eq "" || $time < $register_min)} {
+            set register_min $time
+        }
     }
     if {$register_max eq ""} {
         error "skew_trim: no register clock pin is reached by clk"
     }
-    puts [format "skew_trim pass %d: latest register %.3f ns" $pass $register_max]
+    set macro_bound [expr {min($register_max, min($insertion_limit, $register_min + $skew_limit) - $trim_margin - $macro_margin)}]
+    puts [format "skew_trim pass %d: registers %.3f to %.3f ns; macro pins held to %.3f ns" $pass \
+        $register_min $register_max $macro_bound]
     set changed 0
     foreach iterm $macro_pins {
         set time [late_arrival [sta::find_pin [$iterm getName]]]
         if {$time eq ""} {
             error "skew_trim: no clk arrival at [$iterm getName]"
         }
-        if {$time <= $register_max} continue
+        if {$time <= $macro_bound} continue
         set leaf [driver_inst [$iterm getNet]]
         set cell [driver_inst [[$leaf findITerm A] getNet]]
         set master [string map {sky130_fd_sc_hd__ {}} [[$cell getMaster] getName]]
         set fanout [llength [[[$cell findITerm X] getNet] getITerms]]
         set next [dict exists $faster $master]
         puts [format "  %s %.3f ns, %.3f ns late; leaf %s fed by %s (%s)" [$iterm getName] $time \
-            [expr {$time - $register_max}] [$leaf getName] [$cell getName] $master]
+            [expr {$time - $macro_bound}] [$leaf getName] [$cell getName] $master]
         if {!$next || $fanout != 2} {
-            puts "  no delay cell feeds this leaf alone; left as it is"
+            # A balancing buffer that feeds the leaf alone is taken out, as
+            # above a register's gate: in a trial on r20's routed database
+            # g_slot[1].g_macro[0] clk0 (3.934 ns, the pin that set r19's
+            # skew) had its leaf fed by clkdly_1464, a clkbuf_2.
+            set buffer [bypass_candidate $leaf A]
+            if {$buffer eq ""} {
+                puts "  no delay cell feeds this leaf alone and no buffer to take out; left as it is"
+                continue
+            }
+            set name [$buffer getName]
+            dict set bypassed $name [[bypass_buffer $buffer] getName]
+            puts "  $name ($master) above [$leaf getName] taken out"
+            set changed 1
             continue
         }
         set to sky130_fd_sc_hd__[dict get $faster $master]
@@ -321,6 +369,9 @@ if {[dict size $swapped] || [dict size $bypassed]} {
             }
         }
     }
+    # The flow's layers, so that the trunk nets' new guides lie on met3 and
+    # met4
+    set_routing_layers -signal met1-met4 -clock met3-met4
     global_route -start_incremental
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} {
@@ -328,10 +379,35 @@ if {[dict size $swapped] || [dict size $bypassed]} {
         }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_trim.rpt
-    hold_trunks
-    detailed_route -output_drc $flow_dir/reports/route_drc_trim.rpt -droute_end_iter 30 -verbose 1
-    release_nets
-    check_antennas -report_file $flow_dir/reports/antenna_trim.rpt
+    # The trunk route holds every other net, the other trunks included, and
+    # ends with an error where router markers are left. In a trial on r20's
+    # routed database it left 8 met3 spacing markers between the new routes
+    # and held trunks; with every trunk net free instead, it did not
+    # converge (150 to 200 markers, against held signal wires). Markers of
+    # that route are reported here and left to the final route, which holds
+    # nothing; the rule check then counts any trunk segment that it moves
+    # off met3 and met4.
+    set trunk [trunk_nets $block]
+    set bypass_nets {}
+    foreach net [dict values $nets] {
+        if {[dict exists $trunk [$net getName]]} {
+            lappend bypass_nets $net
+        }
+    }
+    if {[llength $bypass_nets]} {
+        puts "skew_trim: trunk nets routed alone: [join [lmap net $bypass_nets { $net getName }] {, }]"
+        if {[catch {route_trunks sky130_fd_sc_hd__diode_2 $bypass_nets} message]} {
+            if {![regexp {^route_trunks: (\d+) markers after the trunks' route$} $message -> count]} {
+                error $message
+            }
+            puts "skew_trim: $count router markers left by the trunk route, for the final route"
+        }
+        foreach net $bypass_nets {
+            if {[$net getWire] eq "NULL"} {
+                error "skew_trim: trunk net [$net getName] is not routed"
+            }
+        }
+    }
 }
 puts "skew_trim: [dict size $swapped] delay cells swapped"
-write_stage 12_trim_swapped
+write_stage 12_trim_trunks
