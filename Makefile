@@ -172,7 +172,7 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(STAMPS)/route.hash
 
 $(STAMPS)/antenna.hash: HASH_INPUTS = flow/antenna_rounds.tcl flow/route_held.tcl flow/macro_antenna.tcl \
 	rules/clock_trunks.tcl $(COMMON_TCL)
-$(FLOW_DIR)/11_antenna.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/antenna.hash
+$(FLOW_DIR)/11_antenna.odb: $(FLOW_DIR)/11_eco_3.odb $(STAMPS)/antenna.hash
 	$(call run_stage,flow/antenna_rounds.tcl,11_antenna)
 
 $(STAMPS)/trim.hash: HASH_INPUTS = flow/skew_trim.tcl flow/route_held.tcl rules/clock_trunks.tcl $(COMMON_TCL)
@@ -190,7 +190,7 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/12_trim.odb $(STAMPS)/finish.hash
 cts: $(FLOW_DIR)/8_cts.odb
 grt: $(FLOW_DIR)/9_grt.odb
 route: $(FLOW_DIR)/10_route.odb
-eco: $(FLOW_DIR)/11_eco.odb
+eco: $(FLOW_DIR)/11_eco_3.odb
 antenna: $(FLOW_DIR)/11_antenna.odb
 trim: $(FLOW_DIR)/12_trim.odb
 finish: $(FLOW_DIR)/final.odb
@@ -207,6 +207,17 @@ $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/eco.hash
 	$(call run_stage,flow/eco.tcl,11_eco_1,ECO_IN=10_route ECO_OUT=11_eco_1 ECO_SPLIT=0)
 	$(call run_stage,flow/eco_extract.tcl,11_eco_extract_2,ECO_IN=11_eco_1)
 	$(call run_stage,flow/eco.tcl,11_eco,ECO_IN=11_eco_1 ECO_OUT=11_eco ECO_SPLIT=1)
+
+# A third round on the second round's extraction. The second round's
+# repair_design buffers judge the nets they drive on a Steiner estimate, and
+# its long-net split sees the extraction from before them: in run r20 a
+# buffer it inserted (wire17598) drove the diodes of the first round's
+# antenna repair and failed sign-off's electrical item (1.659 ns of slew at
+# u_slots/_2150_/B, 90.81 fF against 81.49 fF). A stage of its own, so that
+# the rounds before it stand.
+$(FLOW_DIR)/11_eco_3.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/eco.hash
+	$(call run_stage,flow/eco_extract.tcl,11_eco_extract_3,ECO_IN=11_eco)
+	$(call run_stage,flow/eco.tcl,11_eco_3,ECO_IN=11_eco ECO_OUT=11_eco_3 ECO_SPLIT=1)
 
 # ---------------------------------------------------------------------------
 # GDS and hand-off views

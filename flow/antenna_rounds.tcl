@@ -1,4 +1,4 @@
-# Antenna rounds after the ECO, written as 11_antenna
+# Antenna rounds after the ECO (its third round, 11_eco_3), written as 11_antenna
 #
 # Each ECO round ends with up to three antenna rounds, and a net that the
 # repair gives too few diodes a round can stay over the ratio. In run r19
@@ -20,7 +20,7 @@ source rules/clock_trunks.tcl
 source flow/route_held.tcl
 source flow/macro_antenna.tcl
 set ::clock_tree_built 1
-load_design $flow_dir/11_eco.odb
+load_design $flow_dir/11_eco_3.odb
 file mkdir $flow_dir/reports
 apply_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
