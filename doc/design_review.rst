@@ -153,7 +153,7 @@ with the same columns.
      - The GF multipliers' XOR trees mapped into NAND2 trees, about four cells to an XOR, which adds cells, nets and congestion.
      - risk
      - ``SYNTH_KEEP_XOR=1`` (default) maps XOR and XNOR gates to XOR2 and XNOR2 cells ahead of ABC in the modules that ``SYNTH_XOR_MODULES`` selects, by default every module (``*``). 48,053 cells against 59,790, starting utilization 45.08% against 45.97% at the frozen outline, placed slack +0.140 against -0.311 ns. The GF multipliers alone (``sbd_gf_mult*``, where the NAND trees had made r08's congestion) give 54,890 cells and 45.56%.
-     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. Run r18, the multiplier selection through the whole flow: global route without overflow at 33.1% usage (30.5% in r16), sign-off setup +0.341 ns and hold +0.027 ns, LVS and routing clean, but three clock-trunk antenna violations left by the trunk stage (one at sign-off after a diode step that broke the clock-layer rule and was taken out again), 17 slew pins on two nets, and skew 0.807 ns before the skew trim (0.772 ns after it, set by a macro pin). The default returns to every module, and utilization stays open with r18 as its fourth attempt. Run r19, the same selection with the trunk lift (R46), the guide lift (R47), the antenna stage (R48) and the trim's bypass (R49): sign-off setup +0.073 ns, hold +0.015 ns, antenna, DRC and LVS clean, but 7 slew pins and 1 capacitance pin, 17 clock-layer segments and skew 0.724 ns; the default stays every module, and r19 is the fifth attempt.
+     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. Run r18, the multiplier selection through the whole flow: global route without overflow at 33.1% usage (30.5% in r16), sign-off setup +0.341 ns and hold +0.027 ns, LVS and routing clean, but three clock-trunk antenna violations left by the trunk stage (one at sign-off after a diode step that broke the clock-layer rule and was taken out again), 17 slew pins on two nets, and skew 0.807 ns before the skew trim (0.772 ns after it, set by a macro pin). The default returns to every module, and utilization stays open with r18 as its fourth attempt. Run r19, the same selection with the trunk lift (R46), the guide lift (R47), the antenna stage (R48) and the trim's bypass (R49): sign-off setup +0.073 ns, hold +0.015 ns, antenna, DRC and LVS clean, but 7 slew pins and 1 capacitance pin, 17 clock-layer segments and skew 0.724 ns; the default stays every module, and r19 is the fifth attempt. Run r20, the same selection with the SRAM pins buffered (R50), the trim's trunk nets routed alone (R51), macro pins held to the skew bound (R52) and a third ECO round (R53): clock targets, rule counts, antenna, LVS and routing met, but 3 slew pins on one ``buf_16`` net with two loads that the split leaves (1.591 ns); the default stays every module, and r20 is the sixth attempt.
    * - R28
      - Detailed routing started from a global-route estimate at -3.6 ns, and 774 antenna nets appeared only after it, so each antenna round rerouted the whole design (about 35 minutes a round).
      - serious
@@ -243,7 +243,7 @@ with the same columns.
      - With XOR2 cells in the GF multipliers only (run r18), the tree left the ECO with ``u_hd_out``'s output registers at up to 4.030 ns and ``u_loc_out``'s at 3.223 ns: 0.807 ns of skew, over both clock targets. The skew trim moved only macro branches.
      - serious
      - The skew trim also takes every register later than 4.0 ns or the earliest register plus 0.7 ns, less 30 ps, and swaps the delay cell nearest above its leaf, below its clock gate, for the next faster one, in passes.
-     - Run r18: 53 swaps, 3.223 to 3.899 ns (0.676 ns) at the swap; on the final database 0.772 ns, set by a macro pin that the earlier macro pass had not seen late. On r16's ECO database the pass swaps nothing. From r19 the register pass runs first, and where a late register has no delay cell below its gate, the balancing buffer next to the gate above it is taken out (R49). Run r19: 64 swaps and 3 buffers taken out, 3.216 to 3.901 ns (0.685 ns) at the swap, no macro pin later than the registers; on the final database 0.724 ns (FAIL), set by the macro pin ``g_slot[1].g_macro[0]`` ``clk0`` at 3.939 ns, which the macro pass had held only to the latest register (3.901 ns) and which moved after the final route. Holding macro pins to the skew bound is not yet done.
+     - Run r18: 53 swaps, 3.223 to 3.899 ns (0.676 ns) at the swap; on the final database 0.772 ns, set by a macro pin that the earlier macro pass had not seen late. On r16's ECO database the pass swaps nothing. From r19 the register pass runs first, and where a late register has no delay cell below its gate, the balancing buffer next to the gate above it is taken out (R49). Run r19: 64 swaps and 3 buffers taken out, 3.216 to 3.901 ns (0.685 ns) at the swap, no macro pin later than the registers; on the final database 0.724 ns (FAIL), set by the macro pin ``g_slot[1].g_macro[0]`` ``clk0`` at 3.939 ns, which the macro pass had held only to the latest register (3.901 ns) and which moved after the final route. Run r20 holds macro pins to the registers' bound less 40 ps (R52).
    * - R46
      - The trunk stage's antenna repair stops after three rounds, and the later stages hold the trunks, so a trunk net left over its ratio stays to sign-off: three in run r18 after rounds that placed 34, 9 and 7 diodes (met3 side-area ratio 404 to 479 against 400), none in r16.
      - serious
@@ -258,9 +258,29 @@ with the same columns.
      - Each ECO round ends after three antenna rounds. A net that the repair gives too few diodes a round stays over the ratio: in run r19 an SRAM address net over met3 at the macro pin took 11 or 12 diodes a round and stayed over through all six (required ratio 3,478 to 13,041 against 16,895). The guide lift does not take a met3 violation at a macro pin.
      - serious
      - An antenna stage after the ECO (``flow/antenna_rounds.tcl``) runs further rounds, trunks held, while a net is over the ratio and the rounds make progress, and stops with an error where a round makes none.
-     - Run r19: two rounds (required ratio 14,954, then 16,867), 0 nets over the ratio; sign-off antenna passes, but that net's address pin (``addr0[3]``) ends at 1.71 ns of slew at the slow corner under the diodes of eight rounds, with no electrical repair after the stage (sign-off electrical fails).
+     - Run r19: two rounds (required ratio 14,954, then 16,867), 0 nets over the ratio; sign-off antenna passes, but that net's address pin (``addr0[3]``) ends at 1.71 ns of slew at the slow corner under the diodes of eight rounds, with no electrical repair after the stage (sign-off electrical fails). From r20 such a pin gets a buffer beside it instead (R50).
    * - R49
      - Where the tree stage balanced a branch above its clock gate, the skew trim finds no delay cell below the gate and leaves the branch late: in run r19 the ``u_bm/out_sigma`` registers, below ``sdlclkp`` gates fed through chains of ``clkbuf_2`` cells, stayed at up to 3.947 ns after the swaps, 0.731 ns of skew.
      - serious
      - The trim takes out the ``clkdly_`` buffer next to such a gate when it drives that gate alone and is driven by another buffer; the gate joins the buffer's input net, which is routed again with the trunks held.
-     - Run r19: three buffers taken out, skew at the swap 0.685 ns; the trunk nets that lost a buffer were routed with the rest, and the router put 17 segments of them on met1 and met2 (clock-layer count 17, fail). Routing them on met3 and met4 alone is not yet done.
+     - Run r19: three buffers taken out, skew at the swap 0.685 ns; the trunk nets that lost a buffer were routed with the rest, and the router put 17 segments of them on met1 and met2 (clock-layer count 17, fail). Run r20 routes them on met3 and met4 alone (R51).
+   * - R50
+     - The kit's SRAM view gives each input pin 0.06 um2 of gate, so a long met3 run that ends on the pin breaks the antenna rule, and diodes raise its required ratio only slowly: in run r19 an address net (``g_slot[0].g_macro[1]`` ``addr0[3]``) took about 11 diodes in each of eight rounds, and the 90 or so diodes set its pin's slew to 1.71 ns at the slow corner (sign-off electrical).
+     - serious
+     - At the start of each ECO round, ahead of its repair, and in each round of the antenna stage, every macro input pin that the check finds over the ratio gets a ``buf_4`` of its own, placed 11 um out from the macro's edge past its halo (``flow/macro_antenna.tcl``). The long run then ends on the buffer's gate. Clock pins are reported and left.
+     - Run r20: 11 pins buffered at the start of the first ECO round (ten address pins and one data pin), both ECO rounds end at 0 antenna nets, the antenna stage finds none; the ECO's repair and sign-off time the buffers.
+   * - R51
+     - The trunk nets that the skew trim's bypass (R49) changes were routed with the rest, and the router put 17 of their segments on met1 and met2 in run r19 (clock-layer count, fail).
+     - serious
+     - Those trunk nets are routed on met3 and met4 alone, every other net held (``route_trunks`` with the nets given), in the trim's session; the swapped cells' nets follow in a session of their own with the trunks held. The trunk route leaves spacing markers against held trunks, which the final route (nothing held) takes. With every trunk net left free instead, a trial on r20's routed database did not converge (150 to 200 markers against held signal wires).
+     - Run r20: five trunk nets routed alone, 8 met3 spacing markers left to the final route, which ended at 0; clock-layer count 0.
+   * - R52
+     - The trim's macro pass held each macro clock pin only to the latest register, and one pin moved 38 ps in the final route (run r19: 3.939 ns, skew 0.724 ns). That pin's leaf is fed by a ``clkbuf_2`` balancing buffer, with no delay cell to swap.
+     - serious
+     - Macro pins are held to the earlier of the latest register and the registers' bound less a further 40 ps, and where no delay cell feeds a late pin's leaf alone, a ``clkdly_`` buffer that does is taken out as in R49.
+     - Run r20: ``clkdly_1464`` above ``g_slot[1].g_macro[0]`` ``clk0`` (3.932 ns) taken out, two delay cells swapped (three swaps); final database 3.216 to 3.901 ns, 0.685 ns of skew at the slow corner (``scripts/clock_targets.tcl``), set by registers, not by a macro pin.
+   * - R53
+     - The second ECO round's ``repair_design`` buffers are judged on a Steiner estimate, and its long-net split sees the extraction from before them. In run r20 (first sign-off record run) a buffer it inserted, ``wire17598``, drove the first round's diodes: 1.659 ns of slew at ``u_slots/_2150_/B`` and 90.81 fF against 81.49 fF, sign-off electrical's only failure (the same net in r19: 1.661 ns).
+     - serious
+     - A third ECO round (stage ``11_eco_3``) extracts the second round's result and repairs again, with the split, ahead of the antenna stage.
+     - Run r20: the round found that net (1.66 ns, 0.09 pF), resized one cell, split nothing and left 0 antenna nets (555 s); in the second record run that net passed, and electrical failed on another, ``u_slots/net13662``, a ``buf_16`` with two loads (a macro data pin and a buffer beside the next column) and two diodes, 1.591 ns at the slow corner, which the split leaves as a net of more than one load (R44).

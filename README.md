@@ -32,7 +32,7 @@ met in both modes at every corner, within 4 ps of r15.
 
 One target of the project's own checks stays open: starting utilization,
 45.08% against 46% +- 0.5 at the frozen outline, from the XOR2 mapping,
-which was kept for its slack and wirelength (runs r09, r17, r18 and r19; it
+which was kept for its slack and wirelength (runs r09, r17, r18, r19 and r20; it
 stands in `signoff/pending`). Two runs took the mapping with XOR2 cells in
 the GF multipliers only (`SYNTH_XOR_MODULES=sbd_gf_mult*`, 45.56%) through
 the whole flow. r18 missed on trunk antennas, two heavy nets, a met4 hole
@@ -46,8 +46,18 @@ on the SRAM address pin that the antenna stage loaded with diodes, and 1
 capacitance pin) and on the rule check's fault item (17 trunk segments off
 met3 and met4, on nets that the trim's bypass left to be routed with the
 rest), and the clock target check fails on skew, 0.724 ns, set by a macro
-pin (runs/r19_trunk_lift.rst). So the default stays the full mapping and
-r16 stays the design.
+pin (runs/r19_trunk_lift.rst). r20 (runs/r20_sram_pins_buffered.rst)
+repaired each of those: SRAM input pins over the antenna ratio get a buffer
+beside the pin in place of diodes, the trim's changed trunk nets are routed
+on met3 and met4 alone, macro clock pins are held to the skew bound, and a
+third ECO round takes a net that the second round's repair left. Its clock
+targets (insertion 3.901 ns, skew 0.685 ns), rule counts (0, 0, 0),
+antenna, LVS and routing pass, with setup +0.062 ns and hold +0.015 ns (fast corner), but
+its sign-off record run failed on electrical: 3 slew pins at the slow
+corner, worst 1.591 ns against 1.5 ns, on one `buf_16` net to a macro data
+pin and a distant buffer, which the ECO's long-net split leaves because it
+has two loads. So the default stays the full mapping and r16 stays the
+design.
 
 **RTL freeze** is declared at the RTL of commit 7038496. From here coverage (90% of
 lines and branches) runs in CI, and every later RTL change names the report,
@@ -66,7 +76,7 @@ estimate, and so is every figure that rests on the SRAMs' typical-only view.
 | BM cycles per pattern | <= 82 | 75 (24), 64 (26), 61 (34) | model `--schedule`, bench at 24/26/34 | met |
 | Bench on the final netlist | passes | passes (24 of 24 items) | r16 sign-off `gatesim` | met |
 | Cells | about 37,000 planned; ceiling 74,000 | 48,053 synthesized with the XOR2 mapping | r09 to r16 | planned size corrected to about 60,000 |
-| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only (r17 to r19), whose routed designs r18 and r19 fail sign-off | r16, `scripts/utilization.tcl` | missed by 0.92 points |
+| Starting utilization, aspect | 46%, about 3:2 | 45.08%, core 2,658.34 x 1,773.44 um (frozen), aspect 1.499; 45.56% with XOR2 in the multipliers only (r17 to r20), whose routed designs r18, r19 and r20 fail sign-off | r16, `scripts/utilization.tcl` | missed by 0.92 points |
 | Insertion delay, core, macros included | <= 4.0 ns | 3.887 ns max, 3.553 ns mean (slow, typical extraction); 1.556 ns (fast) | r16, `scripts/clock_targets.tcl` | met |
 | Skew, core; port registers | <= 0.7 ns; within 0.4 ns of mean | 0.667 ns; -0.271 ns (slow, typical extraction); sign-off's clock checks pass | r16 | met |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 129.6 ps worst | r16 sign-off | met |
@@ -93,17 +103,18 @@ These were found while the checks were written or run, and stand until fixed:
 * The clock target check measures skew as the spread of late arrivals; STA's late-maximum minus early-minimum is larger (2.39 against 1.86 ns on the r05 tree).
 * The idle power figure counts no glitch power.
 * Unit benches reach into the design by hierarchical names.
-* The ECO stage repairs on its own extraction (the kit's max RC rules at the slow corner). `repair_design` buffers on a Steiner estimate of the wire, so its last round splits each net still near its slew or capacitance limit with a `buf_8` (review row R44): at the driver, or at the middle of its global route where a `buf_8` or larger drives one load. It leaves a net driven by a `buf_8` or larger with more than one load, a macro or the clock tree (run r19: three `buf_16` nets left), and it moves no load. Its count line says "split at the driver" for every split net, wherever the buffer went. Two earlier trials on r13's routed database are not in the stage: taking the diodes out ahead of the antenna repair crashed it (signal 11), and an electrical round on global-route parasitics after the antenna rounds stopped on RSZ-0074.
-* The antenna repair does not touch a net that already has a diode (GRT-0243). The ECO lifts such a net's guides on and below its highest violated met1 or met2 layer two layers up instead (review rows R41, R47); a net that breaks met3 at a macro pin has only met4 above and is not lifted, and gets diodes a round at a time: in run r19 one SRAM address net needed eight rounds, the last two in the antenna stage after the ECO (R48). The stage stops with an error when a round makes no progress, and a net that needs more than its six rounds is left for sign-off to report.
+* The ECO stage repairs on its own extraction (the kit's max RC rules at the slow corner), in three rounds, each on the previous round's extraction. `repair_design` buffers on a Steiner estimate of the wire, so the last two rounds split each net still near its slew or capacitance limit with a `buf_8` (review row R44): at the driver, or at the middle of its global route where a `buf_8` or larger drives one load. They leave a net driven by a `buf_8` or larger with more than one load, a macro or the clock tree, and move no load: in run r20 one such net, `u_slots/net13662` (a `buf_16` to a macro data pin and a buffer beside the next macro column, with two diodes), failed sign-off at 1.591 ns of slew. A buffer that the last round inserts is judged on its Steiner estimate only, until sign-off (R53: one such net from the second round failed r20's first record run). The count line says "split at the driver" for every split net, wherever the buffer went. Two earlier trials on r13's routed database are not in the stage: taking the diodes out ahead of the antenna repair crashed it (signal 11), and an electrical round on global-route parasitics after the antenna rounds stopped on RSZ-0074.
+* The antenna repair does not touch a net that already has a diode (GRT-0243). The ECO lifts such a net's guides on and below its highest violated met1 or met2 layer two layers up instead (review rows R41, R47). An SRAM input pin over the ratio gets a `buf_4` beside it instead of diodes (R50, `flow/macro_antenna.tcl`; run r20: 11 pins in the first ECO round); that buffer adds a cell delay to an SRAM address or data path, which the ECO round's repair sees, but one placed by the antenna stage after the ECO is timed only at sign-off (none in r20). The antenna stage stops with an error when a round makes no progress, and a net that needs more than its six rounds is left for sign-off to report; its diodes get no slew or capacitance repair after them (none placed in r20; in r19 an SRAM address pin reached 1.71 ns).
 * Setup at the slow corner is met by 88 ps (r16), on one path through a GF multiplier into the delta reduction.
 * The layout uses the flow's copy of the SRAM LEF, whose obstructions along the met4 pin edges come from the kit's GDS, and sign-off reads that copy as the macro's LEF. Sign-off's DRC treats the macros as black boxes, so `scripts/check_macro_edges.py` (in `make signoff`, with a planted-square fault run) checks met3 and met4 width and spacing within 3 um of those edges on the merged GDS; it covers no other layer.
-* The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the hold repair. Skew is met only after the skew trim stage (r16: one delay cell swapped ahead of a macro's clock leaf, 0.667 ns). The stage speeds late register branches first, then macro branches, by swapping the delay cell above a leaf or, where a gate has none below it, by taking out the balancing buffer next to the gate (run r19: 64 swaps and 3 buffers taken out, 0.731 to 0.685 ns at the swap). It cannot delay an early branch, and a late branch with neither stays as it is (r19: 16 `u_bm/out_sigma` registers at up to 3.901 ns, inside the limit). No repair runs after the swaps, so their effect on hold is judged only at sign-off.
+* The clock trunks run from the pin straight to their groups, up to about 2 mm of met3 and met4. Their wire delay does not scale with the corner, so hold at the fast corner depends on the hold repair. Skew is met only after the skew trim stage (r16: one delay cell swapped ahead of a macro's clock leaf, 0.667 ns; r20: 0.805 ns before it, 0.685 ns after). The stage speeds late register branches first, then macro branches, by swapping the delay cell above a leaf or, where there is none, by taking out the balancing buffer next to the gate or the macro's leaf (r20: 66 delay cells swapped, 4 buffers taken out). It cannot delay an early branch, and a late branch with neither stays as it is (r20: 16 `u_bm/out_sigma` registers at up to 3.901 ns, inside the limit). No repair runs after the swaps, so their effect on hold is judged only at sign-off.
 * The route stages hold the routed trunks as fixed wires, which the router spaces other nets from less strictly: r14's sign-off found three met3 spacing markers there. A last route with nothing held clears them, and could move a trunk wire off met3 and met4, which the rule check would then count (0 in r16).
 * The trunk stage repairs the clock trunks' antennas in three rounds; a trunk gate still over its met3 ratio is then lifted to met4 in a session of its own (review row R46; run r19: three gates, 0 left). The lift takes only met3 violations at a trunk gate; any other trunk violation left after the rounds is reported and left for sign-off.
-* Three steps added for run r19 leave something behind that no later step repairs (runs/r19_trunk_lift.rst): the antenna stage adds diodes with no slew or capacitance repair after it (r19: an SRAM address pin at 1.71 ns); the skew trim's bypass leaves the trunk net that lost a buffer to be routed with the rest, where the router may leave met3 and met4 (r19: 17 segments); and the trim's macro pass holds a macro pin to the latest register, not to the skew bound, with 30 ps of margin for the final route that one pin overran (r19: 0.724 ns). By r16's logged figures none of the three would act on it (its ECO ends at 0 antenna nets, at its trim no register is over the bound, and its one late macro pin was taken by a delay-cell swap, as before); this was not rerun.
+* The trim routes the trunk nets that its bypass changes on met3 and met4 alone with every other net held, and that route leaves spacing markers against held trunks (r20: 8 on met3) to the final route, which holds nothing; the final route could move a trunk segment off met3 and met4, which the rule check would count (0 in r20). With every trunk net free instead, the trunk route did not converge in a trial (R51).
 * The CI floorplan check (`scripts/check_floorplan.tcl`) holds starting utilization to 46% +- 1, not the specification's 0.5, since the design is at 45.08%; `scripts/utilization.tcl` in `make signoff` judges the 0.5.
+* With XOR2 cells in the GF multipliers only (run r20), the `scan_en` net, buffered for slew alone, settles in 24.29 ns at the slow corner (16.72 ns in r16, doc/integration.rst); the tester waits for it with the clocks stopped.
 * Global-route hold repair runs on placement parasitics with a 0.2 ns margin and placed 3,425 hold buffers in r13; r14 to r16 have the same global routes.
-* The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes four times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`); the reserved-track test is written twice. `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13. The antenna repair step (padding, `repair_antennas`, diode moves, placement check) is written three times, in `flow/detail_route.tcl`, `flow/eco.tcl` and `flow/antenna_rounds.tcl`, and the hold of every net but the trunks twice in `flow/route_held.tcl` (`route_trunks`, `lift_trunks`); they stay so, since a shared procedure in a file that the earlier stages read would rebuild r19's stages.
+* The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes four times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`); the reserved-track test is written twice. `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13. The antenna repair step (padding, `repair_antennas`, diode moves, placement check) is written three times, in `flow/detail_route.tcl`, `flow/eco.tcl` and `flow/antenna_rounds.tcl`, and the hold of every net but the trunks twice in `flow/route_held.tcl` (`route_trunks`, `lift_trunks`); they stay so, since a shared procedure in a file that the earlier stages read would rebuild their stages. `flow/macro_antenna.tcl` has a `driver_of` procedure that `flow/skew_trim.tcl` also writes (`driver_inst`).
 
 ## Release 1.1
 
@@ -115,19 +126,24 @@ open, with its figure and attempts in `signoff/pending` and the run records:
 
 | Item | Figure | Attempts |
 |---|---|---|
-| Starting utilization | 45.08% against 46% +- 0.5 at the frozen outline | no XOR2 cells: 45.97% but -0.311 ns placed slack (r09); XOR2 in the GF multipliers only: 45.56% but 12.7% more placed wire and -0.383 ns placed slack (r17a); XOR2 outside the multipliers only: 45.49% (r17b); XOR2 in the GF multipliers only through the whole flow: 45.56%, but 0.807 ns skew and 4.030 ns insertion before the skew trim, and three clock-trunk antenna violations (r18); the same with the trunk gates lifted, an antenna stage and buffers above late gates taken out: 45.56%, but 7 slew pins and 1 capacitance pin, 17 trunk segments off met3 and met4, and 0.724 ns skew (r19) |
+| Starting utilization | 45.08% against 46% +- 0.5 at the frozen outline | no XOR2 cells: 45.97% but -0.311 ns placed slack (r09); XOR2 in the GF multipliers only: 45.56% but 12.7% more placed wire and -0.383 ns placed slack (r17a); XOR2 outside the multipliers only: 45.49% (r17b); XOR2 in the GF multipliers only through the whole flow: 45.56%, but 0.807 ns skew and 4.030 ns insertion before the skew trim, and three clock-trunk antenna violations (r18); the same with the trunk gates lifted, an antenna stage and buffers above late gates taken out: 45.56%, but 7 slew pins and 1 capacitance pin, 17 trunk segments off met3 and met4, and 0.724 ns skew (r19); the same with SRAM pins buffered, the trim's trunk nets routed alone, macro pins held to the skew bound and a third ECO round: 45.56%, clock targets and rule counts met, but 3 slew pins on one `buf_16` net, worst 1.591 ns (r20) |
 
 The flow at this commit was not run with the default mapping
 (`SYNTH_XOR_MODULES=*`). Synthesis with it writes r16's netlist byte for
-byte (run in a folder of its own at commit 2bb8511, whose synthesis inputs are this commit's). Against the flow of
-commit a8162ba, most steps added since act only on what r16 does not have:
-the trunk lift (r16's trunk stage ends at 0 violations), the antenna stage
-(its ECO ends at 0 nets), and the skew trim's register pass and bypass (on
-r16's ECO database no register is over the bound: 3.220 to 3.887 ns against
-3.890 ns). Two may change it: the last ECO round now splits a net driven by
-a `buf_8` or larger with one load at the middle of its route (r16 left one
-`buf_16` net), and the guide lift now also moves the guides below a
-violated met2. Whether a clean rebuild at this commit gives r16 again is
+byte (run in a folder of its own at commit 2bb8511, whose synthesis inputs
+are this commit's). Against the flow of commit a8162ba, some steps added
+since act only on what r16 does not have: the trunk lift (r16's trunk stage
+ends at 0 violations), the antenna stage (its ECO ends at 0 nets), and the
+skew trim's register pass, bypass and trunk route (on r16's ECO database no
+register is over the bound: 3.220 to 3.887 ns against 3.890 ns). Others may
+change it: the last ECO rounds split a net driven by a `buf_8` or larger
+with one load at the middle of its route (r16 left one `buf_16` net); the
+guide lift also moves the guides below a violated met2; each ECO round
+buffers an SRAM input pin over the antenna ratio (r16's route stage left
+antenna nets, and whether any was at a macro pin was not read); a third ECO
+round runs (R53); and the trim's macro pass now holds macro pins to the
+registers' bound less 40 ps, where r16's one late macro pin was held to the
+latest register. Whether a clean rebuild at this commit gives r16 again is
 not known.
 
 Closed since r15: slew and capacitance (long nets split in the last ECO
@@ -196,17 +212,22 @@ The route stage (`make route`) routes the clock trunks first on met3 and
 met4, every other net held (`build/flow/10_1_trunks.odb`), lifts to met4 any
 trunk gate still over its met3 antenna ratio in a session of its own
 (`10_2_lift.odb`), then routes the rest with the trunks held (`10_route.odb`). The ECO stage (`make eco`,
-`11_eco.odb`) repairs the routed design on extracted parasitics and runs the
-antenna rounds, twice; the second round also splits each net still near its
-slew or capacitance limit, at the driver or, for a single load on a `buf_8`
-or larger, at the middle of its global route. The antenna stage (`make
-antenna`, `11_antenna.odb`) runs further antenna rounds while a net is over
-the ratio and the rounds make progress. The skew trim stage (`make trim`, `12_trim.odb`)
-speeds any macro clock branch later than every register, and any register
-branch later than the clock targets allow (4.0 ns of insertion, 0.7 ns of
-skew, less 30 ps), by swapping the delay cell above its leaf for a faster
-one; it ends with a route of the whole design with nothing held, ahead of
-`final.odb`.
+`11_eco.odb`, then `11_eco_3.odb`) repairs the routed design on extracted
+parasitics and runs the antenna rounds, three times, each round on the
+previous round's extraction; each round first gives every SRAM input pin
+over the antenna ratio a `buf_4` beside the pin, and the last two also
+split each net still near its slew or capacitance limit, at the driver or,
+for a single load on a `buf_8` or larger, at the middle of its global
+route. The antenna stage (`make antenna`, `11_antenna.odb`) runs further
+antenna rounds while a net is over the ratio and the rounds make progress.
+The skew trim stage (`make trim`, `12_trim.odb`) speeds any register branch
+later than the clock targets allow (4.0 ns of insertion, 0.7 ns of skew,
+less 30 ps), then any macro clock branch later than the registers or that
+bound less a further 40 ps, by swapping the delay cell above its leaf for a
+faster one or taking out the balancing buffer above its gate or leaf; it
+routes the trunk nets that it changes on met3 and met4 alone, the other
+changed nets with the trunks held, and ends with a route of the whole
+design with nothing held, ahead of `final.odb`.
 
 ## Hand-off views
 
