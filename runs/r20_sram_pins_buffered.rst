@@ -200,4 +200,4 @@ release runs again; about 2.5 hours from the ECO with both sign-off runs.
 r20b's end
 ===========
 
-{R20B_END}
+The run had not ended when this record was committed: DRC and the project's own checks from idle power on were still running, so r20b's verdict is not claimed beyond the failed electrical item.
