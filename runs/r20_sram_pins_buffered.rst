@@ -152,8 +152,8 @@ utilization checks had passed, each with its fault run; the command itself
 ran to its verdict and renewed ``runs/signoff.csv``, which was taken back.
 
 r20b, the second record run, same command, on the database with the third
-ECO round (from 20:24 UTC): SIGNOFF FAIL, electrical the only failing item at the time of writing
-(see below for the items that had not ended). Electrical: 3 slew pins at
+ECO round (from 20:24 UTC): SIGNOFF FAIL, electrical the only failing
+item (below, r20b's end). Electrical: 3 slew pins at
 the slow corner in each mode, worst
 ``u_slots/g_slot[2].g_macro[1].u_sram/place12266/A`` and
 ``ANTENNA_3744/DIODE`` at 1.591 ns against 1.5 ns; no capacitance pin over
@@ -166,7 +166,7 @@ takes only a net with one load when the driver is a ``buf_8`` or larger
 ``wire17598`` is the one change between them on that side of the design,
 whose bearing on this net was not traced. Setup +0.062 ns (ss), hold
 +0.015 ns (ff), as in r20a; rebuilt passed against the views then in
-``handoff/`` (commit 5d0042a). The items still running when this record was written are listed below it, under r20b's end.
+``handoff/`` (commit 5d0042a).
 
 Before this run, the default mapping had moved into ``flow/config.mk``
 (commit 356a733), which the synthesis stamp covers, so the next ``make``
@@ -200,4 +200,11 @@ release runs again; about 2.5 hours from the ECO with both sign-off runs.
 r20b's end
 ===========
 
-The run had not ended when this record was committed: DRC and the project's own checks from idle power on were still running, so r20b's verdict is not claimed beyond the failed electrical item.
+The command ended at 21:13 UTC in SIGNOFF FAIL, 30 items passed; failed:
+electrical alone (frozen, levels and record not applicable); DRC passed
+(2,876 s), LVS, routing, antenna, rebuilt and faults passed. It renewed
+``runs/signoff.csv``, which was taken back. Of the project's own checks, the
+rule counts, scan shift, four-state reset, clock targets, starting
+utilization (45.56%), idle power, the macro pin edges and the LEF passed,
+each with its fault run where it has one; the Liberty checks had not ended
+when this record was committed.
