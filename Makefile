@@ -214,10 +214,11 @@ $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(STAMPS)/eco.hash
 # buffer it inserted (wire17598) drove the diodes of the first round's
 # antenna repair and failed sign-off's electrical item (1.659 ns of slew at
 # u_slots/_2150_/B, 90.81 fF against 81.49 fF). A stage of its own, so that
-# the rounds before it stand.
+# the rounds before it stand. Its split also takes the far loads of a net of
+# a buf_8 or larger with more than one load (ECO_SPLIT=2, flow/eco.tcl).
 $(FLOW_DIR)/11_eco_3.odb: $(FLOW_DIR)/11_eco.odb $(STAMPS)/eco.hash
 	$(call run_stage,flow/eco_extract.tcl,11_eco_extract_3,ECO_IN=11_eco)
-	$(call run_stage,flow/eco.tcl,11_eco_3,ECO_IN=11_eco ECO_OUT=11_eco_3 ECO_SPLIT=1)
+	$(call run_stage,flow/eco.tcl,11_eco_3,ECO_IN=11_eco ECO_OUT=11_eco_3 ECO_SPLIT=2)
 
 # ---------------------------------------------------------------------------
 # GDS and hand-off views

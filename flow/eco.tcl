@@ -92,6 +92,17 @@ set_dont_use $padded
 # the last round, on the databases of run r15). The timer keeps the
 # extracted load on the driver pin until the next extraction, so the
 # repairs that follow see the split nets as before.
+#
+# A net of a buf_8 or larger with more than one load is left by that rule,
+# and in run r20 one such net failed sign-off's slew limit at the slow corner
+# after all three rounds: a buf_16 (u_slots/wire13672) driving an SRAM data
+# pin beside it and a buf_4 beside the next macro column, 1.591 ns at the
+# buf_4 against 1.5 ns, with two diodes. In the third round (ECO_SPLIT=2)
+# such a net gets its buf_8 at the middle of its route toward the farthest
+# load, diodes aside, when that load is not a macro, and the buffer takes
+# that load and every load or diode within 100 um of it; the loads near the
+# driver stay on it. The first two rounds keep the rule above alone, so
+# that their results stand as in run r20.
 proc limit_violators {checks} {
     sta::redirect_string_begin
     report_check_types {*}$checks -violators -digits 4
@@ -107,26 +118,37 @@ proc limit_violators {checks} {
     return $pins
 }
 
-# The centre of the guide of net that lies nearest the middle of its route
-# from the driver at (x, y) to its load, in database units; empty unless the
-# net has guides and a single load that is not a macro, diodes aside.
-proc route_middle {net x y} {
+# The loads of net, diodes aside, as iterms
+proc net_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || [string match *__diode_* [$master getName]]} continue
-        if {[$master isBlock]} {
-            return ""
-        }
+        if {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
         lappend loads $iterm
     }
-    if {[llength $loads] != 1} {
-        return ""
-    }
-    lassign [[lindex $loads 0] getAvgXY] ok tx ty
+    return $loads
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
-        error "route_middle: no location for the load of [$net getName]"
+        error "eco: no location for [$iterm getName]"
     }
+    return [list $x $y]
+}
+
+# The centre of the guide of net that lies nearest the middle of its route
+# from the driver at (x, y) to a load, in database units: to its single load
+# when no load is given (empty unless the net has one load, diodes aside, and
+# that not a macro), else to the given load. Empty when the net has no guides.
+proc route_middle {net x y {load ""}} {
+    if {$load eq ""} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            return ""
+        }
+        set load [lindex $loads 0]
+    }
+    lassign [iterm_xy $load] tx ty
     set best ""
     foreach guide [$net getGuides] {
         set box [$guide getBox]
@@ -141,6 +163,48 @@ proc route_middle {net x y} {
         return ""
     }
     return [lrange $best 1 2]
+}
+
+# The far group of a net with more than one load, diodes aside, driven from
+# (x, y): its farthest load and the input pins, diodes included, within
+# reach (database units) of that load, as {load pins}; empty when the net
+# has one load or fewer, when the farthest load is a macro, or when the
+# group would take every load.
+proc far_group {net x y reach} {
+    set loads [net_loads $net]
+    if {[llength $loads] < 2} {
+        return ""
+    }
+    set far ""
+    set most -1
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance > $most} {
+            set most $distance
+            set far $iterm
+        }
+    }
+    if {[[[$far getInst] getMaster] isBlock]} {
+        return ""
+    }
+    lassign [iterm_xy $far] fx fy
+    set group {}
+    set taken 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [iterm_xy $iterm] lx ly
+        if {abs($lx - $fx) + abs($ly - $fy) <= $reach} {
+            lappend group $iterm
+            if {$iterm in $loads} {
+                incr taken
+            }
+        }
+    }
+    if {$taken == [llength $loads]} {
+        return ""
+    }
+    return [list $far $group]
 }
 
 proc split_long_nets {sdc} {
@@ -181,20 +245,44 @@ proc split_long_nets {sdc} {
             error "eco: no location for the driver of [$net getName]"
         }
         set where "at the driver"
+        set micron [$block getDbUnitsPerMicron]
+        set group {}
         if {[regexp {__(buf|clkbuf)_(8|12|16)$} [$master getName]]} {
             set middle [route_middle $net $x $y]
+            if {$middle eq "" && $::env(ECO_SPLIT) >= 2} {
+                set far [far_group $net $x $y [expr {100 * $micron}]]
+                if {$far ne ""} {
+                    lassign $far load group
+                    set middle [route_middle $net $x $y $load]
+                }
+            }
             if {$middle eq ""} {
                 puts "eco: [$net getName] over its limits, left ([$master getName], not one load or no guides)"
                 continue
             }
             lassign $middle x y
             set where "at the middle of its route"
+            if {$group ne ""} {
+                set where "toward [$load getName] with [llength $group] pins near it, at the middle of its route"
+            }
         }
-        set micron [$block getDbUnitsPerMicron]
         incr count
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
-            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-            -buffer_name eco_split -net_name eco_split_net
+        set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+        if {$group eq ""} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
+                -location $location -buffer_name eco_split -net_name eco_split_net
+        } else {
+            set pins {}
+            foreach iterm $group {
+                set pin [sta::find_pin [$iterm getName]]
+                if {$pin eq "" || $pin eq "NULL"} {
+                    error "eco: the timer has no pin [$iterm getName]"
+                }
+                lappend pins $pin
+            }
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+                -location $location -buffer_name eco_split -net_name eco_split_net
+        }
         puts [format "eco: %s driven by %s (%s): split %s (%.1f, %.1f)" [$net getName] \
             [[$driver getInst] getName] [$master getName] $where \
             [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
