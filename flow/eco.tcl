@@ -143,7 +143,7 @@ proc iterm_xy {iterm} {
 proc route_middle {net x y {load ""}} {
     if {$load eq ""} {
         set loads [net_loads $net]
-        if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
             return ""
         }
         set load [lindex $loads 0]
