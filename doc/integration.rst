@@ -14,7 +14,7 @@ specified in :doc:`interface`.
 The pin, clock pin, track, power and scan figures below are printed by
 ``scripts/handoff/integration_figures.tcl``, which reads them from a
 database and fails when it cannot compute one of them. The values given here
-come from the final database of run r16 (``build/flow/final.odb``), printed
+come from the final database of run r21 (``build/flow/final.odb``), printed
 by this command::
 
     INTEGRATION_DB=build/flow/final.odb openroad -no_init -no_splash -threads 2 -exit \
@@ -31,7 +31,7 @@ Pins
 ====
 
 Signal pins are on met3 on the west and east edges and on met2 on the south
-and north edges. From the final database of run r16, with the
+and north edges. From the final database of run r21, with the
 span of the pin centres along the edge (y on the west and east edges, x on
 the south and north edges, from the die's south-west corner):
 
@@ -93,14 +93,14 @@ source.
 
 Both clock pins are on the south edge. ``clk`` sits at the middle of the edge,
 below the root clock gates, and ``hclk`` is among the AHB-Lite pins. From the
-final database of run r16, with the pin centre and the count of
+final database of run r21, with the pin centre and the count of
 cell clock pins (registers, latches, clock gates and macro ports) that each
 one feeds:
 
 ======== ====== ====== ============= ========== ======== ================== =======
 Pin      Edge   Layer  Size (um)     x (um)     y (um)   From middle (um)   Sinks
 ======== ====== ====== ============= ========== ======== ================== =======
-``clk``  south  met2   0.28 x 2.00   1,339.75   1.00     +0.46              7,870
+``clk``  south  met2   0.28 x 2.00   1,339.75   1.00     +0.46              7,879
 ``hclk`` south  met2   0.14 x 0.485  1,915.67   0.24     +576.38            106
 ======== ====== ====== ============= ========== ======== ================== =======
 
@@ -113,7 +113,7 @@ corner. The Liberty views already contain it in every port arc.
 Figures of the final run
 ------------------------
 
-These figures are from run r16, on its routed database with extracted
+These figures are from run r21, on its routed database with extracted
 parasitics. The insertion delay is the mean arrival of the clock at the
 block's registers, as printed in the header of each corner's Liberty view
 (``handoff/sbd_slow.lib``, ``sbd_typical.lib`` and ``sbd_fast.lib``, written
@@ -123,9 +123,9 @@ The ``scan_en`` settle time is measured as described under `Scan`_.
 ===================================== ============ ============ ============
 Figure                                slow         typical      fast
 ===================================== ============ ============ ============
-``clk`` insertion delay (ns)          3.328        1.818        1.191
-``hclk`` insertion delay (ns)         1.921        1.031        0.679
-``scan_en`` settle time (ns)          16.72        not needed   not needed
+``clk`` insertion delay (ns)          3.402        1.859        1.216
+``hclk`` insertion delay (ns)         1.968        1.054        0.693
+``scan_en`` settle time (ns)          24.29        not needed   not needed
 ===================================== ============ ============ ============
 
 Resets
@@ -194,7 +194,7 @@ wherever neither a macro nor the block's own met4 covers it.
 A track is usable over the full height only if no macro crosses it and no
 met4 wire, via or pin of the block enters its keep-out anywhere along it.
 Over the macro columns the macros' own met4 closes the tracks. In the final
-database of run r16, 389 of the 728 tracks on the die are free over the full
+database of run r21, 389 of the 728 tracks on the die are free over the full
 height, and they form four ranges:
 
 ========== ========== ============ ============ ========
@@ -208,7 +208,7 @@ First j    Last j     From x (um)  To x (um)    Tracks
 
 The first range lies over the fill strip, the second and third over the two
 channels between the macro columns, and the last over the east region. The
-other 339 tracks cross a macro. None of the block's 57,655 met4 wires, vias
+other 339 tracks cross a macro. None of the block's 59,288 met4 wires, vias
 and pins enters a keep-out.
 
 Power
@@ -219,7 +219,7 @@ cells and the six macros share this one supply. The straps run east-west over
 the whole core and come in ``VSS``/``VDD`` pairs, 3.4 um apart centre to
 centre, which lie on the turned macros' met4 supply bars. The northmost
 ``VSS`` strap has no ``VDD`` partner and lies 22.44 um above the last ``VDD``
-strap. From the final database of run r16:
+strap. From the final database of run r21:
 
 ======= ====== =========== =========== ========================== ====================
 Net     Pins   Width (um)  Pitch (um)  Centres, y (um)            Extent, x (um)
@@ -255,7 +255,7 @@ from there. The flow placed those vias against obstructions that it takes
 from the macros' GDS along the two pin edges, since the kit's LEF blocks
 that band with met4 and met3 that the layout does not have. On the block's
 merged GDS, met3 and met4 within 3 um of those edges pass width and spacing
-(``scripts/check_macro_edges.py``, run r16), but the full-chip DRC is the
+(``scripts/check_macro_edges.py``, run r21), but the full-chip DRC is the
 first run to check them with every layer of the macros.
 
 Scan
@@ -266,7 +266,7 @@ The block has full scan, stitched after global placement into chains from
 other flop is on ``clk``. Where chain 0 passes from the ``hclk`` tree to the
 ``clk`` tree a ``sky130_fd_sc_hd__dlxtn`` lockup latch, open while ``hclk`` is
 low, gives the next flop half a cycle of hold. The latch adds no shift cycle.
-In the final database of run r16, 7,382 scan flops are in 8 chains:
+In the final database of run r21, 7,382 scan flops are in 8 chains:
 
 ======= =========== =============== =================================
 Chain   Flops       Lockup latches  Clocks along the chain
@@ -277,7 +277,7 @@ Chain   Flops       Lockup latches  Clocks along the chain
 ======= =========== =============== =================================
 
 The lockup latch ``scan_lockup_0`` follows flop 98 of chain 0, the last
-``hclk`` flop, and is placed at (1,418.18, 38.08) um. A full load or unload
+``hclk`` flop, and is placed at (1,321.58, 32.64) um. A full load or unload
 therefore takes 923 shift cycles.
 
 The tester drives the block as follows:

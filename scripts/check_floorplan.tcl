@@ -69,12 +69,11 @@ foreach inst [$block getInsts] {
 # The scan step records the utilization of the netlist as it enters placement.
 set entry [odb::dbDoubleProperty_find $block entry_utilization]
 set utilization [expr {$entry eq "NULL" ? 0 : 100 * [$entry getValue]}]
-# The band here is 1 point, wider than the specification's 0.5: the design
-# enters placement at 45.08% (an open item in signoff/pending, judged by
-# scripts/utilization.tcl at sign-off), and this check guards the outline
-# and the netlist against larger drift.
-verdict utilization [expr {abs($utilization - 46) <= 1.0}] \
-    [format "%.2f%% of the core as the netlist entered placement (target 46, band 1 here), %.1f%% as placed" \
+# The band is the specification's 0.5 point (46% +- 0.5): the design enters
+# placement at 45.56% with XOR2 cells in the GF multipliers only (run r21;
+# scripts/utilization.tcl judges the same band at sign-off).
+verdict utilization [expr {abs($utilization - 46) <= 0.5}] \
+    [format "%.2f%% of the core as the netlist entered placement (target 46 +- 0.5), %.1f%% as placed" \
         $utilization [expr {100 * $placed_area / ($core_width * $core_height)}]]
 set aspect [expr {$core_width / $core_height}]
 verdict outline [expr {abs($aspect - 1.5) <= 0.03}] \
