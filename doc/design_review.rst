@@ -152,8 +152,8 @@ with the same columns.
    * - R27
      - The GF multipliers' XOR trees mapped into NAND2 trees, about four cells to an XOR, which adds cells, nets and congestion.
      - risk
-     - ``SYNTH_KEEP_XOR=1`` (default) maps XOR and XNOR gates to XOR2 and XNOR2 cells ahead of ABC in the modules that ``SYNTH_XOR_MODULES`` selects, by default every module (``*``). 48,053 cells against 59,790, starting utilization 45.08% against 45.97% at the frozen outline, placed slack +0.140 against -0.311 ns. The GF multipliers alone (``sbd_gf_mult*``, where the NAND trees had made r08's congestion) give 54,890 cells and 45.56%.
-     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. Run r18, the multiplier selection through the whole flow: global route without overflow at 33.1% usage (30.5% in r16), sign-off setup +0.341 ns and hold +0.027 ns, LVS and routing clean, but three clock-trunk antenna violations left by the trunk stage (one at sign-off after a diode step that broke the clock-layer rule and was taken out again), 17 slew pins on two nets, and skew 0.807 ns before the skew trim (0.772 ns after it, set by a macro pin). The default returns to every module, and utilization stays open with r18 as its fourth attempt. Run r19, the same selection with the trunk lift (R46), the guide lift (R47), the antenna stage (R48) and the trim's bypass (R49): sign-off setup +0.073 ns, hold +0.015 ns, antenna, DRC and LVS clean, but 7 slew pins and 1 capacitance pin, 17 clock-layer segments and skew 0.724 ns; the default stays every module, and r19 is the fifth attempt. Run r20, the same selection with the SRAM pins buffered (R50), the trim's trunk nets routed alone (R51), macro pins held to the skew bound (R52) and a third ECO round (R53): clock targets, rule counts, antenna, LVS and routing met, but 3 slew pins on one ``buf_16`` net with two loads that the split leaves (1.591 ns); the default stays every module, and r20 is the sixth attempt.
+     - ``SYNTH_KEEP_XOR=1`` (default) maps XOR and XNOR gates to XOR2 and XNOR2 cells ahead of ABC in the modules that ``SYNTH_XOR_MODULES`` selects, by default, from run r21, the GF multipliers alone (``sbd_gf_mult*``, where the NAND trees had made r08's congestion): 54,890 cells and 45.56% starting utilization at the frozen outline. In every module (``*``, runs r09 to r16): 48,053 cells against 59,790, starting utilization 45.08% against 45.97%, placed slack +0.140 against -0.311 ns.
+     - Run r09, same floorplan for both netlists. Run r17, XOR2 kept in part of the modules: in the GF multipliers only, 45.56% starting utilization but 54,890 cells, 12.7% more placed wire and -0.383 ns placed slack against +0.054 ns with every module mapped; outside the multipliers only, 45.49%. Run r18, the multiplier selection through the whole flow: global route without overflow at 33.1% usage (30.5% in r16), sign-off setup +0.341 ns and hold +0.027 ns, LVS and routing clean, but three clock-trunk antenna violations left by the trunk stage (one at sign-off after a diode step that broke the clock-layer rule and was taken out again), 17 slew pins on two nets, and skew 0.807 ns before the skew trim (0.772 ns after it, set by a macro pin). The default returns to every module, and utilization stays open with r18 as its fourth attempt. Run r19, the same selection with the trunk lift (R46), the guide lift (R47), the antenna stage (R48) and the trim's bypass (R49): sign-off setup +0.073 ns, hold +0.015 ns, antenna, DRC and LVS clean, but 7 slew pins and 1 capacitance pin, 17 clock-layer segments and skew 0.724 ns; the default stays every module, and r19 is the fifth attempt. Run r20, the same selection with the SRAM pins buffered (R50), the trim's trunk nets routed alone (R51), macro pins held to the skew bound (R52) and a third ECO round (R53): clock targets, rule counts, antenna, LVS and routing met, but 3 slew pins on one ``buf_16`` net with two loads that the split leaves (1.591 ns); the default stays every module, and r20 is the sixth attempt. Run r21, r20's flow with the third ECO round's far-load split (R54): SIGNOFF PASS, setup +0.062 ns, hold +0.015 ns, clock targets and rule counts met, starting utilization 45.56% (met); the multiplier selection becomes the default and the utilization item closes.
    * - R28
      - Detailed routing started from a global-route estimate at -3.6 ns, and 774 antenna nets appeared only after it, so each antenna round rerouted the whole design (about 35 minutes a round).
      - serious
@@ -238,7 +238,7 @@ with the same columns.
      - ``repair_design`` judges a net on extracted parasitics but buffers it on a Steiner estimate of its wire, and leaves a net whose route runs far longer than the estimate. ``u_slots/port1_data[163]``, on a padded ``sdfxtp_4`` that the ECO keeps at its size, carried 329.5 fF of extracted wire on a 1,791 um route whose estimate was about 724 um, and failed sign-off's electrical item in r14 and r15 (345 fF against 341.5 fF).
      - serious
      - In the last ECO round, after ``repair_design``, every signal net still over 90% of the design's transition limit or over a capacitance limit on the round's extraction gets a ``buf_8`` beside its driver that takes all its loads, and is routed again. Clock nets, macro drivers and drivers of ``buf_8`` or larger are reported and left.
-     - Run r16: two nets split (``u_slots/port1_data[163]`` and ``u_bm/g_lane[9].operand_b[4]``), one left (a ``buf_16`` on a macro address net); sign-off electrical passes, and setup (+0.088 ns) and hold (+0.134 ns) are within 4 ps of r15. Run r18: a ``buf_12`` net that the split left failed sign-off's electrical item; from r19 a net driven by a ``buf_8`` or larger with one load gets its ``buf_8`` at the middle of its global route (r19: five such nets split there, two at the driver, three ``buf_16`` nets with more than one load left).
+     - Run r16: two nets split (``u_slots/port1_data[163]`` and ``u_bm/g_lane[9].operand_b[4]``), one left (a ``buf_16`` on a macro address net); sign-off electrical passes, and setup (+0.088 ns) and hold (+0.134 ns) are within 4 ps of r15. Run r18: a ``buf_12`` net that the split left failed sign-off's electrical item; from r19 a net driven by a ``buf_8`` or larger with one load gets its ``buf_8`` at the middle of its global route (r19: five such nets split there, two at the driver, three ``buf_16`` nets with more than one load left). Run r20: one such ``buf_16`` net failed sign-off electrical (1.591 ns); from r21 the third round splits a far load off such a net (R54).
    * - R45
      - With XOR2 cells in the GF multipliers only (run r18), the tree left the ECO with ``u_hd_out``'s output registers at up to 4.030 ns and ``u_loc_out``'s at 3.223 ns: 0.807 ns of skew, over both clock targets. The skew trim moved only macro branches.
      - serious
@@ -283,4 +283,9 @@ with the same columns.
      - The second ECO round's ``repair_design`` buffers are judged on a Steiner estimate, and its long-net split sees the extraction from before them. In run r20 (first sign-off record run) a buffer it inserted, ``wire17598``, drove the first round's diodes: 1.659 ns of slew at ``u_slots/_2150_/B`` and 90.81 fF against 81.49 fF, sign-off electrical's only failure (the same net in r19: 1.661 ns).
      - serious
      - A third ECO round (stage ``11_eco_3``) extracts the second round's result and repairs again, with the split, ahead of the antenna stage.
-     - Run r20: the round found that net (1.66 ns, 0.09 pF), resized one cell, split nothing and left 0 antenna nets (555 s); in the second record run that net passed, and electrical failed on another, ``u_slots/net13662``, a ``buf_16`` with two loads (a macro data pin and a buffer beside the next column) and two diodes, 1.591 ns at the slow corner, which the split leaves as a net of more than one load (R44).
+     - Run r20: the round found that net (1.66 ns, 0.09 pF), resized one cell, split nothing and left 0 antenna nets (555 s); in the second record run that net passed, and electrical failed on another, ``u_slots/net13662``, a ``buf_16`` with two loads (a macro data pin and a buffer beside the next column) and two diodes, 1.591 ns at the slow corner, which the split leaves as a net of more than one load (R44). Run r21: the round found the same two pins and resized the same cell, and split two ``buf_16`` nets by R54.
+   * - R54
+     - The last ECO rounds' split leaves a net whose driver is a ``buf_8`` or larger and which has more than one load (R44). In run r20 such a net, ``u_slots/net13662``, a ``buf_16`` to an SRAM data pin beside it and a ``buf_4`` beside the next macro column with two diodes, failed sign-off's electrical item after all three rounds (1.591 ns of slew at the ``buf_4`` against 1.5 ns at the slow corner).
+     - serious
+     - In the third round (``ECO_SPLIT=2``), such a net still within 90% of a limit gets a ``buf_8`` at the middle of its global route toward its farthest load, diodes aside, when that load is not a macro; the buffer takes that load and every input pin within 100 um of it, diodes included, so that the driver's net no longer runs there. The first two rounds are unchanged.
+     - Run r21: ``u_slots/net13662`` (toward ``place12266``, 3 pins) and ``net13778`` (toward ``g_slot[1].g_macro[0]`` ``_12_``, 2 pins) split, ``u_slots/net13666`` left (its far load is a macro); 0 antenna nets after the round; sign-off electrical passes (no pin over a limit at any corner) and the record run ends in SIGNOFF PASS.

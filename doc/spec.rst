@@ -420,13 +420,12 @@ planned size is corrected to about 60,000 cells. The count is high because the
 multipliers' XOR trees are mapped for delay into NAND gates, about four cells
 to an XOR. The cell area matches the plan.
 
-Synthesis keeps XOR2 and XNOR2 cells in every module (``SYNTH_XOR_MODULES``
-is ``*``): 48,053 cells and 45.08% starting utilization at the frozen
-outline, outside the 46% +- 0.5 of the target, which stays open. Keeping
-them in the 25 GF multipliers only gives 54,890 cells and 45.56% (run r18),
-but that routed design missed the skew target (0.772 ns after the skew
-trim) and failed sign-off on a clock-trunk antenna, slew on two nets and
-one met4 hole (review row R27).
+Synthesis keeps XOR2 and XNOR2 cells in the 25 GF multipliers only
+(``SYNTH_XOR_MODULES`` is ``sbd_gf_mult*``): 54,890 cells and 45.56%
+starting utilization at the frozen outline, inside the 46% +- 0.5 of the
+target (run r21, signed off). Keeping them in every module gives 48,053
+cells and 45.08%, outside it (run r16, Release 1.1), and keeping none
+45.97% with placed slack -0.311 ns (run r09; review row R27).
 
 Floorplan
 =========

@@ -129,6 +129,6 @@ passes).
 Pictures
 ========
 
-``runs/pictures/routed.png`` is r16's final GDS (``flow/picture_gds.py``).
+``runs/pictures/r16_routed.png`` is r16's final GDS (``flow/picture_gds.py``).
 The placed picture and the congestion map are r13's; r16's placement and
 global route are built by the same stages.

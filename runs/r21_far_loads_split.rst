@@ -111,7 +111,12 @@ From ``make signoff``'s own checks on the final database:
    scan shift through all eight chains, four-state reset, macro pin
      edges, LEF against GDS: pass, each with its fault run
 
-``runs/pictures/routed.png`` is its final GDS (``make picture-routed``).
+``runs/pictures/routed.png`` is its final GDS (``flow/picture_gds.py``, as
+``make picture-routed`` runs it; see below). r16's is now
+``runs/pictures/r16_routed.png``. The placed picture and congestion map of
+this netlist are r18's (``runs/pictures/r18_placed.png``,
+``r18_congestion.png``), whose placement r21 reproduces (detailed
+placement slack -0.383 ns).
 The hand-off views, integration figures (doc/integration.rst) and the
 ``scan_en`` settle time (24.29 ns) are r20's figures again, within the
 rounding shown, apart from the met4 shape count (59,288 against 59,309).
@@ -120,10 +125,52 @@ Sign-off
 ========
 
 The record run (``make signoff NUM_CORES=8 SIGNOFF_THREADS=13
-SIGNOFF_RECORD=1``, from 00:24 UTC) passed every item that had ended when
-this record was written: electrical (19 of 19, no pin over a slew,
-capacitance or fanout limit at any corner), slack, corners, antenna,
-routing, LVS, equivalence, gate-level simulation, rebuilt (against the
-views of commit bf93032) and the rest. Setup +0.062 ns at the slow corner
-and hold +0.015 ns at the fast corner, both in function mode; the worst
-paths are in :doc:`r21_worst_paths`.
+SIGNOFF_RECORD=1``, from 00:24 UTC): SIGNOFF PASS, 31 items passed (frozen,
+levels and record not applicable), and the project's own checks 19 of 19.
+Electrical passed 19 of 19 items, with no pin over a slew, capacitance or
+fanout limit at any corner; setup +0.062 ns at the slow corner and hold
++0.015 ns at the fast corner, both in function mode; DRC (1,549 s), LVS,
+routing, antenna, equivalence, gate-level simulation and rebuilt (against
+the views of commit bf93032) passed. It renewed ``runs/signoff.csv``,
+committed in e72b483.
+
+The release run (``scripts/signoff.sh`` with ``SIGNOFF_RELEASE=1`` and 13
+threads, from 00:57 UTC, on commit e72b483): SIGNOFF PASS, 32 items passed
+(frozen and levels not applicable; record 21 of 21 against the committed
+figures), DRC 1,399 s, and the project's own checks 19 of 19. Its last
+lines:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sbd: 32 passed; not applicable: frozen, levels
+   19 passed, 0 open, 0 failed
+
+The worst paths of each mode and corner are in :doc:`r21_worst_paths`.
+Sign-off's clock checks: clock-pin slew 131.3 ps at the typical corner,
+port registers 0.324 ns from the mean (``clk``, slow corner); IR drop
+0.05% on each rail with ideal supplies (an estimate, since the macros'
+power is).
+
+Build folder during the sign-off runs
+=====================================
+
+At 00:26 UTC, while the record run was running, a ``make picture-routed
+NUM_CORES=2`` in the same build folder found the synthesis stamp changed
+(it holds the thread count), synthesized again and rebuilt the stages
+through the tree stage with two threads; it was stopped in global route at
+00:55. ``make signoff`` with the release settings, started at 00:54, found
+the stamp changed again and began a synthesis; it was stopped as well. What
+the sign-off runs read was not rebuilt: ``final.odb``, ``final.gds``,
+``final.v``, ``final.spef`` and the views are dated 00:08 to 00:23. Two
+inputs were: ``1_synth.v`` (sign-off's synthesis netlist), written at 00:27
+by the two-thread synthesis, and ``5_scan.odb`` (read by
+``scripts/utilization.tcl``), at 00:27. The two-thread netlist equals, byte
+for byte, a synthesis with eight threads in a folder of its own
+(``make synth NUM_CORES=8`` with another ``FLOW_DIR``), and sign-off's
+equivalence item passed in both runs. The release run was
+therefore started by ``scripts/signoff.sh`` directly, which is what ``make
+signoff`` runs once its views are up to date, so that ``make`` would not
+rebuild the design. The picture was then made by ``flow/picture_gds.py`` on
+``final.gds`` outside ``make``. The README lists the stamp's thread count
+among the known weaknesses.

@@ -31,6 +31,7 @@ r17   detailed placement       24       -0.383       -0.383  -       -         -
 r18   sign-off (trial)         24       +0.341       0       +0.027  0         0     45.56% entering placement, XOR2 in the multipliers only
 r19   sign-off (trial)         24       +0.073       0       +0.015  0         0     45.56% entering placement, XOR2 in the multipliers only
 r20   sign-off (trial)         24       +0.062       0       +0.015  0         0     45.56% entering placement, XOR2 in the multipliers only
+r21   sign-off                 24       +0.062       0       +0.015  0         0     45.56% entering placement, XOR2 in the multipliers only
 ===== ======================== ======== ============ ======= ======= ========= ===== ==========================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
@@ -42,7 +43,8 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
 :doc:`r13_worst_paths`, :doc:`r14_trunks_first` (r14 and r15) with
 :doc:`r15_worst_paths`, :doc:`r16_long_net_split` with
 :doc:`r16_worst_paths`, :doc:`r17_xor_selection`,
-:doc:`r18_xor_in_multipliers`, :doc:`r19_trunk_lift`, :doc:`r20_sram_pins_buffered`, and
+:doc:`r18_xor_in_multipliers`, :doc:`r19_trunk_lift`, :doc:`r20_sram_pins_buffered`,
+:doc:`r21_far_loads_split` with :doc:`r21_worst_paths`, and
 :doc:`rtl_freeze` with the starting utilization and outline.
 
 In r05 the overflow is the diagnostic global route with three iterations on
@@ -73,3 +75,6 @@ the worst of both modes (fast corner), and the DRC count is sign-off's
 router check. In r19 likewise: the figures are sign-off's on a design that is not the
 released one, hold is the worst of both modes (fast corner), and the DRC
 count is sign-off's router check. In r20 likewise, from its second record run (r20b).
+In r21 the figures are sign-off's record run on the released design,
+built from synthesis; hold is the worst of both modes (fast corner), and
+the DRC count is sign-off's router check.
