@@ -87,10 +87,12 @@ are on met5 and are described under `Power`_.
 Clocks
 ======
 
-``clk`` runs at 75 MHz and ``hclk`` at 50 MHz. The two are asynchronous and
-every crossing inside the block is synchronized, so the chip needs no timing
-relation between them. In scan shift both run at 25 MHz from one tester
-source.
+``clk`` runs at 75 MHz and ``hclk`` at 50 MHz. The two are asynchronous, and
+every crossing inside the block is synchronized. Neither clock may run faster
+than its rated frequency, and ``clk`` must run at no less than a quarter of
+``hclk``'s frequency, because the register handshake waits a fixed four
+``hclk`` cycles for a stale acknowledge. In scan shift both run at 25 MHz from
+one tester source.
 
 Both clock pins are on the south edge. ``clk`` sits at the middle of the edge,
 below the root clock gates, and ``hclk`` is among the AHB-Lite pins. From the
@@ -155,10 +157,12 @@ before it clears or reads the counters.
 
 Keep each clock running while its reset is asserted. Some registers take their
 reset at clock edges, and the root clock gates open during a reset for that
-purpose. The four-state reset check (``scripts/reset_4state.py``) holds
-``rst_n`` low for 8 ``clk`` edges and ``hresetn`` for 5 ``hclk`` edges with
-both clocks running, and a shorter reset is not verified. In test mode both
-synchronizers are bypassed (see `Scan`_).
+purpose. In function mode either clock may stop, low, only while nothing is in
+flight on its side: no transfer for ``hclk``, and no codeword, stream beat or
+core-side access for ``clk``. The four-state reset check
+(``scripts/reset_4state.py``) holds ``rst_n`` low for 8 ``clk`` edges and
+``hresetn`` for 5 ``hclk`` edges with both clocks running, and a shorter reset
+is not verified. In test mode both synchronizers are bypassed (see `Scan`_).
 
 Port timing
 ===========
@@ -327,8 +331,9 @@ The AHB-Lite slave and its register map are specified under Registers in
   with no wait state.
 * ``SLOTS``, the counters ``CW_IN``, ``CW_OUT`` and ``FRAME_ERR``, and
   ``CLEAR`` are in the core domain. Each access crosses by a handshake and
-  holds ``ahb_hreadyout`` low for about eight ``hclk`` cycles, or about 12
-  for the first access after an ``hclk`` reset, so the fabric must accept
-  that many wait states.
+  holds ``ahb_hreadyout`` low: at the rated clocks for 5 or 6 wait states,
+  up to 10 when it closely follows another core-side access, and up to 12
+  as the first after an ``hclk`` reset, so the fabric must accept up to 12
+  wait states.
 * The counters are 16 bits and wrap at 65,536, and software clears them
   through ``CLEAR``.

@@ -58,7 +58,7 @@ All outputs except ``scan_out`` come straight from registers. ``in_ready``
 is a register, and the data and valid outputs of both output ports are
 registers whose load enables take ``loc_ready`` and ``hd_ready`` directly, so
 no beat is lost or repeated under back-pressure. While valid is low, the
-data outputs hold their last value, except during a core reset. Inputs are
+port's other outputs carry no beat and may change. Inputs are
 captured in registers at the pins.
 
 Read port
@@ -70,7 +70,9 @@ A codeword is five passes in order, pass 0 to pass 4, of 267 beats each.
 are held for the whole codeword and taken from beat 0 of pass 0. Passes of
 different codewords never interleave. The port accepts at most one beat every
 two cycles on average, and ``in_ready`` falls when the two-entry input buffer
-is full, for example when no slot is free for the next codeword.
+is full: when no slot is free for the next codeword, and for up to 8 cycles
+after a framing error, until the dropped codeword's last writes have
+finished.
 
 The tag is the controller's own reference to its request. The block does not
 check or change it and returns it in the locator header and on ``hd_tag``, so
@@ -141,10 +143,11 @@ Order of the two streams
 ------------------------
 
 Codewords come out on both ports in the order in which their fills completed.
-The two streams of one codeword start together and do not wait for each
-other: either may be held off for as long as the receiver likes without
-stalling the other. The next codeword starts on both ports only once both
-streams of the previous one have been accepted.
+The two streams of one codeword start within 5 cycles of each other, the
+locator header first, and do not wait for each other: either may be held off
+for as long as the receiver likes without stalling the other. The next
+codeword starts on both ports only once both streams of the previous one have
+been accepted.
 
 Registers
 =========
@@ -179,8 +182,10 @@ Registers in the ``hclk`` domain answer with no wait state. A core-side
 register crosses by a four-phase request and acknowledge handshake: the slave
 holds ``ahb_hreadyout`` low, raises a request with the address and write data
 held stable, and completes when the synchronized acknowledge returns. A read
-returns the register's value at the core cycle in which the request was
-taken. A core-side access takes about eight ``hclk`` cycles.
+returns the register's value at the core cycle in which the request was taken.
+At the rated clocks a core-side access takes 5 or 6 wait states, up to 10 when
+it closely follows another core-side access, and up to 12 as the first after
+an ``hclk`` reset.
 
 The handshake's register index, clear bits and read data are registers
 without reset. Each is loaded only while the other side's flag is low: the
@@ -200,7 +205,7 @@ after exactly 2 wait states when taken on the first edge and after 1 when
 taken on the second. An illegal transfer gets its two-cycle ERROR response
 after those wait states. A core-side register adds its handshake, which after
 an ``hclk`` reset first waits four ``hclk`` cycles for a stale acknowledge to
-clear, so such an access takes about 12 wait states.
+clear, so such an access takes up to 12 wait states.
 
 Where requests meet
 -------------------
@@ -211,7 +216,7 @@ Where requests meet
 * A clear in the same core cycle as an event of that counter wins: the
   counter reads 0 afterwards and the event is not counted.
 * A core-side access while the core is in reset completes with OKAY and no
-  wait beyond the address decode: a read returns 0 and a write is dropped. An
+  wait state: a read returns 0 and a write is dropped. An
   access already waiting when the core reset asserts completes the same way.
 * A core-side access while another is still closing its handshake waits until
   the acknowledge of the first has fallen.
@@ -237,7 +242,8 @@ Reset               Effect
 ``hresetn`` alone   Decoding goes on and the counters keep their values. The
                     slave holds ``ahb_hreadyout`` high, ``ahb_hresp`` low,
                     takes no transfer while the reset is asserted, and clears
-                    SCRATCH. A handshake in progress is abandoned. The core
+                    SCRATCH. A handshake in progress is abandoned. A CLEAR
+                    that it carried may or may not take effect. The core
                     side lets its acknowledge fall, and the next core-side
                     access waits for that. An access whose address phase is
                     sampled at the first ``hclk`` edge after ``hresetn``

@@ -189,8 +189,9 @@ moves that slot to CHASE. The slot is freed when both its locator stream and
 its hard-decision stream have been accepted. Neither stream waits for the
 other, so a Chien search that drains them in either order cannot stall the
 block. When no slot is FREE at the first beat of a codeword, fill holds that
-beat and ``in_ready`` falls. This is the only back-pressure on the
-controller.
+beat and ``in_ready`` falls. After a framing error fill also pauses for up to
+8 cycles, until the dropped codeword's last writes have finished. These are
+the only back-pressure on the controller.
 
 At the full input rate the three slots are in fill, rank and chase at once.
 Each stage must finish inside 2,700 cycles: fill takes 2,670 cycles
@@ -319,11 +320,12 @@ M         cycles per iteration r = 0..23        C      32 patterns
 33, 34    2 (r <= 11), 3 (12..23)               61     1,952
 ========= ===================================== ====== ===================
 
-C is the cycles per pattern with the syndrome update included. The budget is
-C <= 82, so that 32 patterns plus start-up and drain stay under 2,700 cycles.
-The syndromes sit in a register that shifts by two each iteration, so each
-multiplier chooses among at most four operand pairs. Each BM cycle is
-register, operand multiplexer, GF multiply, XOR tree, register.
+C is the cycles per pattern with the syndrome update included. While
+``loc_ready`` stays high, a codeword's locator records leave the port C cycles
+apart. The budget is C <= 82, so that 32 patterns plus start-up and drain stay
+under 2,700 cycles. The syndromes sit in a register that shifts by two each
+iteration, so each multiplier chooses among at most four operand pairs. Each
+BM cycle is register, operand multiplexer, GF multiply, XOR tree, register.
 
 The model in ``model/`` derives this table from the same rules and the bench
 runs at 24, 26 and 34 multipliers.
@@ -333,7 +335,8 @@ Outputs
 
 The locator stream of a codeword is a two-beat header followed by the 32
 locators in Gray order, six beats each. The hard-decision stream is 267 beats.
-Both start when the slot enters CHASE and run independently.
+Both start when the slot enters CHASE, within 5 cycles of each other, the
+locator header first, and run independently.
 
 Clocks, resets and modes
 ========================
