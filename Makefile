@@ -288,7 +288,8 @@ views: $(VIEWS)/SHA256SUMS
 
 # The rule report and the idle-power report of the final database. Both keep
 # their report when a target is missed, and fail when the report is cut short.
-$(VIEWS)/rules.rpt: $(FLOW_DIR)/final.odb rules/check_rules.tcl rules/sbd_rules.tcl rules/clock_trunks.tcl
+$(VIEWS)/rules.rpt: $(FLOW_DIR)/final.odb rules/check_rules.tcl rules/sbd_rules.tcl rules/clock_trunks.tcl \
+	rules/reserved_tracks.tcl
 	mkdir -p $(@D)
 	RULES_DB=$< $(OPENROAD) rules/check_rules.tcl > $@.new 2>&1 || true
 	test $$(grep -c -E '^rule +[a-z_0-9]+ +[0-9]+ violations' $@.new) -eq 3
@@ -365,7 +366,7 @@ picture-routed: $(FLOW_DIR)/pictures/routed.png
 
 CHECK_DB ?= $(FLOW_DIR)/7_dpl.odb
 RULES_DB ?= $(FLOW_DIR)/7_dpl.odb
-FAULT_DB := $(FLOW_DIR)/faults/reserved_wire.odb
+RULES_FAULTS := $(FLOW_DIR)/faults
 
 # CI: synthesis and the flow through global placement and scan stitching,
 # then the checks that must stop a landing.
@@ -385,19 +386,16 @@ check-floorplan: $(CHECK_DB)
 	grep -q "^FAIL macro_stubs" $(LOGS)/check_floorplan_fault.log
 	grep "^FAIL" $(LOGS)/check_floorplan_fault.log
 
-# The rule check must pass on the placed design and fail on a copy of it
-# with a wire planted on a reserved track.
+# The rule check's fault runs first: a wire planted on a reserved track and
+# a detour planted on a clock trunk, each in a copy of the database, must
+# raise its rule's count by one. Then the check itself, which fails while any
+# rule's count is above zero.
 .PHONY: check-rules
 check-rules: $(RULES_DB)
-	mkdir -p $(LOGS) $(dir $(FAULT_DB))
+	mkdir -p $(LOGS) $(RULES_FAULTS)
+	scripts/check_rules_fault.sh reserved_met4 $(RULES_DB) $(RULES_FAULTS)
+	scripts/check_rules_fault.sh clock_layers $(RULES_DB) $(RULES_FAULTS)
 	RULES_DB=$(RULES_DB) $(OPENROAD) rules/check_rules.tcl 2>&1 | tee $(LOGS)/check_rules.log
-	RULES_DB=$(RULES_DB) FAULT_DB=$(FAULT_DB) $(OPENROAD) rules/plant_reserved_wire.tcl
-	if RULES_DB=$(FAULT_DB) $(OPENROAD) rules/check_rules.tcl 2>&1 | tee $(LOGS)/check_rules_fault.log; then \
-		echo "the rule check missed the planted wire"; exit 1; \
-	fi
-	grep -q "rule reserved_met4 *1 violations" $(LOGS)/check_rules_fault.log
-	@echo "the rule check failed on the planted wire, as it must"
-	scripts/check_rules_clock_fault.sh $(RULES_DB) $(dir $(FAULT_DB))
 
 # ---------------------------------------------------------------------------
 # Model, bench and sign-off

@@ -2,6 +2,7 @@
 
 source rules/sbd_rules.tcl
 source rules/clock_trunks.tcl
+source rules/reserved_tracks.tcl
 read_db $::env(RULES_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,107 +20,45 @@ proc report_rule {name count detail} {
 }
 
 # Reserved met4 tracks
-# Straps, vias, signal wires and pins on met4 count when any part lies
-# outside every macro outline. Inside the macros the tracks carry the macros'
-# own met4, which is reported as length instead.
-set outlines {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend outlines [$inst getBBox]
+# Over the whole outline: a track counts once when any met4 enters its
+# keep-out anywhere over the die's height, the macros' own met4 included
+# (rules/reserved_tracks.tcl).
+set usage [reserved_tracks::usage $block]
+if {[dict get $usage block_shapes] == 0} {
+    error "no met4 wire, via or pin of the block, so the power grid is missing"
+}
+# The block's own shapes on a track that no macro closes, then a few of
+# those over the macros
+set only_block [lmap j [dict get $usage block] {
+    if {$j in [dict get $usage macro]} continue
+    set j
+}]
+set over_macros {}
+foreach entry [dict get $usage entries] {
+    lassign $entry text tracks
+    if {[llength [lmap j $tracks {if {$j ni $only_block} continue; set j}]]} {
+        puts "  $text"
+    } else {
+        lappend over_macros $text
     }
 }
-
-proc under_macro {x1 y1 x2 y2} {
-    foreach box $::outlines {
-        if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
+foreach text [lrange $over_macros 0 4] {
+    puts "  over a macro: $text"
 }
-
-proc touches_met4 {via} {
-    return [expr {[[$via getTopLayer] getName] eq "met4" || [[$via getBottomLayer] getName] eq "met4"}]
+set only_block [llength $only_block]
+set free 0
+foreach range [dict get $usage free_ranges] {
+    lassign $range first last
+    incr free [expr {$last - $first + 1}]
+    puts [format "  free tracks %d to %d, x %.2f to %.2f um" $first $last \
+        [reserved_tracks::x_um $block $first] [reserved_tracks::x_um $block $last]]
 }
-
-# Shapes of a routed net as {layers x1 y1 x2 y2}; a via names both its metals
-proc wire_shapes {wire} {
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set shapes {}
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            } else {
-                set layers [list [[$shape getTechLayer] getName]]
-            }
-            lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    return $shapes
-}
-
-set shapes 0
-set violations {}
-proc judge {what x1 y1 x2 y2} {
-    incr ::shapes
-    if {[under_macro $x1 $y1 $x2 $y2]} return
-    if {[on_reserved_track [um $x1] [um $x2]]} {
-        lappend ::violations [format "%s at (%.3f %.3f) (%.3f %.3f)" $what [um $x1] [um $y1] [um $x2] [um $y2]]
-    }
-}
-
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-                if {![touches_met4 $via]} continue
-            } elseif {[[$box getTechLayer] getName] ne "met4"} {
-                continue
-            }
-            judge "[$net getName] special wire" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-    }
-    foreach shape [wire_shapes [$net getWire]] {
-        lassign $shape layers x1 y1 x2 y2
-        if {"met4" in $layers} {
-            judge "[$net getName] wire" $x1 $y1 $x2 $y2
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "met4"} {
-                judge "pin [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-}
-
-set under 0.0
-set die [$block getDieArea]
-for {set x $reserved_track_offset} {$x < [um [$die xMax]]} {set x [expr {$x + $reserved_track_pitch}]} {
-    foreach box $outlines {
-        if {$x > [um [$box xMin]] && $x < [um [$box xMax]]} {
-            set under [expr {$under + [um [$box getDY]]}]
-        }
-    }
-}
-foreach line [lrange $violations 0 9] {
-    puts "  $line"
-}
-report_rule reserved_met4 [llength $violations] \
-    [format "outside macros, of %d met4 shapes; %.0f um of reserved track lies under macros" $shapes $under]
+report_rule reserved_met4 [llength [dict get $usage blocked]] \
+    [format "tracks not free over the full height, of %d: %d under macro met4, %d more under the block's own\
+        met4 (%d macro and %d block met4 shapes, %d of the block's entering a keep-out); %d free in %d ranges" \
+        [dict get $usage count] [llength [dict get $usage macro]] $only_block [dict get $usage macro_shapes] \
+        [dict get $usage block_shapes] [llength [dict get $usage entries]] $free \
+        [llength [dict get $usage free_ranges]]]
 
 # Placement padding
 # A padded cell needs a free site on each side. Fill cells may take it.

@@ -58,7 +58,8 @@ signoff run signoff/sbd.toml --out "$OUT" -j "$THREADS" "${record[@]}" > "$LOGS/
 signoff_pid=$!
 
 check rules scripts/check_rules.sh "$FLOW_DIR/final.odb"
-check rules_clock_fault scripts/check_rules_clock_fault.sh "$FLOW_DIR/final.odb" "$FLOW_DIR/faults"
+check rules_reserved_fault scripts/check_rules_fault.sh reserved_met4 "$FLOW_DIR/final.odb" "$FLOW_DIR/faults"
+check rules_clock_fault scripts/check_rules_fault.sh clock_layers "$FLOW_DIR/final.odb" "$FLOW_DIR/faults"
 check scan_shift python3 scripts/scan_shift.py "$FLOW_DIR/final.v" --whole --build "$LOGS/scan"
 check scan_shift_fault python3 scripts/scan_shift.py "$FLOW_DIR/final.v" --fault --build "$LOGS/scan_fault"
 check reset_4state python3 scripts/reset_4state.py --build "$LOGS/reset"

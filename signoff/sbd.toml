@@ -109,7 +109,10 @@ scheme = "qualified"
 from = ["u_regs.core_data"]
 reason = "the core's read data is held while the acknowledge is up; the AHB side loads ahb_hrdata only on the synchronized acknowledge"
 
-# The rule check must fail on a met4 wire planted on a reserved track
+# The rule check must fail on a met4 wire planted on a reserved track. It
+# fails on the design too while the reserved_met4 rule is missed over the
+# macros (signoff/pending); the own fault run rules_reserved_fault
+# (scripts/check_rules_fault.sh) requires the count to rise by one.
 [[fault]]
 name = "reserved_track_wire"
 build = "scripts/check_rules.sh --plant build/flow/final.odb"

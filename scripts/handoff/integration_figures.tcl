@@ -2,6 +2,7 @@
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source $root/rules/sbd_rules.tcl
+source $root/rules/reserved_tracks.tcl
 
 if {![info exists ::env(INTEGRATION_DB)] || $::env(INTEGRATION_DB) eq ""} {
     puts "FAIL INTEGRATION_DB must name a database"
@@ -212,114 +213,29 @@ section clocks {
 }
 
 # Reserved met4 tracks
-# A track is free when no macro outline and no met4 wire, via or pin of the
-# block touches its keep-out anywhere over the die's height. Routing
-# obstructions are the flow's instructions to its router, not metal, and do
-# not count.
-# Tracks whose keep-out the x range from x1 to x2 (database units) touches
-set track_pitch [expr {round($reserved_track_pitch * $dbu)}]
-set track_offset [expr {round($reserved_track_offset * $dbu)}]
-set track_keepout [expr {round($reserved_track_keepout * $dbu)}]
-set track_count [expr {([$die xMax] - $track_keepout - $track_offset) / $track_pitch + 1}]
-proc tracks_touched {x1 x2} {
-    set first [expr {max(0, int(ceil(($x1 - $::track_keepout - $::track_offset + 1) / double($::track_pitch))))}]
-    set last [expr {min($::track_count - 1,
-        int(floor(($x2 + $::track_keepout - $::track_offset - 1) / double($::track_pitch))))}]
-    set touched {}
-    for {set j $first} {$j <= $last} {incr j} {
-        lappend touched $j
-    }
-    return $touched
-}
-
-proc on_met4 {via} {
-    return [expr {"met4" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
-}
-
+# A track is free when no met4 enters its keep-out anywhere over the die's
+# height: neither a macro's own met4 nor a met4 wire, via or pin of the block
+# (rules/reserved_tracks.tcl, which the rule check reads too).
 section tracks {
-    set macro_blocked {}
-    set metal_blocked {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        foreach j [tracks_touched [$box xMin] [$box xMax]] {
-            dict set macro_blocked $j 1
-        }
-    }
-
-    set met4 [[ord::get_db_tech] findLayer met4]
-    set shapes 0
-    foreach net [$block getNets] {
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-                    if {![on_met4 $via]} continue
-                } elseif {[$box getTechLayer] ne $met4} {
-                    continue
-                }
-                incr shapes
-                foreach j [tracks_touched [$box xMin] [$box xMax]] {
-                    dict set metal_blocked $j 1
-                }
-            }
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set iterator [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        $iterator begin $wire
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                    if {![on_met4 $via]} continue
-                } elseif {[$shape getTechLayer] ne $met4} {
-                    continue
-                }
-                incr shapes
-                foreach j [tracks_touched [$shape xMin] [$shape xMax]] {
-                    dict set metal_blocked $j 1
-                }
-            }
-        }
-    }
-    foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[$box getTechLayer] ne $met4} continue
-                incr shapes
-                foreach j [tracks_touched [$box xMin] [$box xMax]] {
-                    dict set metal_blocked $j 1
-                }
-            }
-        }
-    }
-    if {$shapes == 0} {
+    set usage [reserved_tracks::usage $block]
+    if {[dict get $usage block_shapes] == 0} {
         error "no met4 wire, via or pin in the database, so the power grid is missing"
     }
-
-    set ranges {}
+    set ranges [dict get $usage free_ranges]
     set free 0
-    for {set j 0} {$j < $track_count} {incr j} {
-        if {[dict exists $macro_blocked $j] || [dict exists $metal_blocked $j]} continue
-        incr free
-        if {[llength $ranges] && [lindex $ranges end 1] == $j - 1} {
-            lset ranges end 1 $j
-        } else {
-            lappend ranges [list $j $j]
-        }
+    foreach range $ranges {
+        lassign $range first last
+        incr free [expr {$last - $first + 1}]
     }
-    set under_macros [dict size $macro_blocked]
-    set metal_only [llength [lmap j [dict keys $metal_blocked] {
-        if {[dict exists $macro_blocked $j]} continue
+    set under_macros [llength [dict get $usage macro]]
+    set metal_only [llength [lmap j [dict get $usage block] {
+        if {$j in [dict get $usage macro]} continue
         set j
     }]]
     puts [format "reserved met4 tracks at x = %.2f + %.2f j um, keep-out %.2f um each side: %d on the die" \
-        $reserved_track_offset $reserved_track_pitch $reserved_track_keepout $track_count]
-    puts "  $under_macros cross a macro, $metal_only more carry the block's own met4 ($shapes met4 shapes seen)"
+        $reserved_track_offset $reserved_track_pitch $reserved_track_keepout [dict get $usage count]]
+    puts "  $under_macros cross a macro's met4, $metal_only more carry the block's own met4\
+        ([dict get $usage block_shapes] met4 shapes of the block seen)"
     puts "  $free free over the full height, in [llength $ranges] ranges"
     if {$free == 0} {
         error "no reserved track is free over the full height"
@@ -327,8 +243,8 @@ section tracks {
     puts [format "%-10s %-10s %10s %10s %7s" "first j" "last j" "from x um" "to x um" tracks]
     foreach range $ranges {
         lassign $range first last
-        puts [format "%-10d %-10d %10s %10s %7d" $first $last [um [expr {$track_offset + $first * $track_pitch}]] \
-            [um [expr {$track_offset + $last * $track_pitch}]] [expr {$last - $first + 1}]]
+        puts [format "%-10d %-10d %10.2f %10.2f %7d" $first $last [reserved_tracks::x_um $block $first] \
+            [reserved_tracks::x_um $block $last] [expr {$last - $first + 1}]]
     }
 }
 
