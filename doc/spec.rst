@@ -495,4 +495,7 @@ The grid has met1 rails, met4 straps and met5 straps. Met5 carries power only
 and is the block's pin layer. Every fourth met4 track from the west edge
 (x = 0.46 + 3.68 j um) is reserved for the chip's feedthroughs, so the met4
 straps sit between reserved tracks and routing obstructions keep the router
-off those tracks outside the macros.
+off those tracks outside the macros. The SRAMs' own met4 covers their
+outlines, so the tracks that cross the macro columns are closed there and
+the rule is not met on them (see :doc:`integration`, Routing over the
+block).
