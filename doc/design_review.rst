@@ -319,3 +319,8 @@ with the same columns.
      - serious
      - The skew trim also delays early port register branches, on the extraction after the ECO: a port register earlier than the registers' mean less 0.35 ns has the delay cell that feeds its leaf alone swapped for the next slower one (``clkbuf_2`` to ``clkdlybuf4s15``, then s18, s25, s50), legalized with every other cell locked. The port registers are found by ``flow/port_registers.tcl``, shared with the clock target check.
      - Run r22 with the port pass: five ``hd_data`` branches swapped from ``clkbuf_2`` to ``clkdlybuf4s15_1``, the registers at 2.896 ns and later before the final route; the five cells were legalized 63 to 111 um from where they stood, since the rows along the east edge are full (freeing the logic within 12 or 20 um left one or two cells without a site in trials).
+   * - R61
+     - The rule check judged met4 only outside the macro outlines and reported 0 reserved-track violations, but the rule reserves one met4 track in four across the whole outline. The SRAMs' own met4 covers their outlines, so in run r22 339 of the 721 tracks were closed over the macro columns, and the rule was reported met.
+     - serious
+     - The check counts each reserved track that is not free over the full height, the macros' own met4 (LEF obstructions and pins, placed by the instance's orientation and checked against the database's pin boxes) included (``rules/reserved_tracks.tcl``, shared with the integration figures). No placement of these macros meets the rule, so the miss stands in ``signoff/pending`` with sign-off's ``[[fault]]`` for the planted wire, which needs the check to pass on the design first. The own fault run ``rules_reserved_fault`` requires the planted wire to raise the count by one and be named.
+     - Run r24 (r22's flow rebuilt): 339 of 721 tracks not free, all under macro met4, 382 free in four ranges; the planted wire raises the count to 340; the fault run fails when the wire is planted between two tracks (339 with and without it). ``runs/r24_reserved_tracks.rst``.

@@ -15,8 +15,9 @@ specified in :doc:`interface`.
 The pin, clock pin, track, power and scan figures below are printed by
 ``scripts/handoff/integration_figures.tcl``, which reads them from a
 database and fails when it cannot compute one of them. The values given here
-come from the final database of run r22 (``build/flow/final.odb``), printed
-by this command::
+come from the final database of run r22 (``build/flow/final.odb``), and the
+track figures from that of run r24, which built r22 again, printed by this
+command::
 
     INTEGRATION_DB=build/flow/final.odb openroad -no_init -no_splash -threads 2 -exit \
         scripts/handoff/integration_figures.tcl
@@ -196,11 +197,14 @@ on each side of its centre (half its 0.3 um wire and the 0.3 um met4 spacing), a
 met4 power straps sit between the tracks. The LEF leaves a track open
 wherever neither a macro nor the block's own met4 covers it.
 
-A track is usable over the full height only if no macro crosses it and no
-met4 wire, via or pin of the block enters its keep-out anywhere along it.
-Over the macro columns the macros' own met4 closes the tracks. In the final
-database of run r22, 382 of the 721 tracks on the die are free over the full
-height, and they form four ranges:
+A track is usable over the full height only if no met4 enters its keep-out
+anywhere along it: neither a macro's own met4 (its obstructions and pins)
+nor a met4 wire, via or pin of the block. The SRAMs' own met4 covers their
+outlines, so the tracks over the macro columns are closed, and the rule, which
+reserves one track in four across the whole outline, is not met there; the
+block lists this as an open item. In the final database of run r24 (r22's flow
+built again, with r22's views), 382 of the 721 tracks on the die are free over
+the full height, and they form four ranges:
 
 ========== ========== ============ ============ ========
 First j    Last j     From x (um)  To x (um)    Tracks
@@ -213,8 +217,9 @@ First j    Last j     From x (um)  To x (um)    Tracks
 
 The first range lies over the fill strip, the second and third over the two
 channels between the macro columns, and the last over the east region. The
-other 339 tracks cross a macro. None of the block's 56,214 met4 wires, vias
-and pins enters a keep-out.
+other 339 tracks cross a macro's met4. Of the block's 56,214 met4 wires, vias
+and pins, 18 enter a keep-out, all of them met4 supply wires over the macro
+columns, on tracks that the macros already close.
 
 Power
 =====

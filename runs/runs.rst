@@ -35,6 +35,7 @@ r21   sign-off                 24       +0.062       0       +0.015  0         0
 r22a  detailed placement       24       +0.054       0       -       0         -     45.08% entering placement, XOR2 in every module, frozen outline
 r22   sign-off                 24       +0.472       0       +0.058  0         0     46.01% entering placement, XOR2 in every module, Release 1.3 outline
 r23   sign-off                 24       +0.472       0       +0.058  0         0     r22 rebuilt from a clean checkout
+r24   sign-off                 24       +0.472       0       +0.058  0         0     r22 rebuilt; reserved met4 339 of 721 tracks
 ===== ======================== ======== ============ ======= ======= ========= ===== ==========================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
@@ -49,7 +50,8 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placed_trial_26`,
 :doc:`r18_xor_in_multipliers`, :doc:`r19_trunk_lift`, :doc:`r20_sram_pins_buffered`,
 :doc:`r21_far_loads_split` with :doc:`r21_worst_paths`,
 :doc:`outline_1_3` (r22a and the Release 1.3 outline),
-:doc:`r22_release_1_3` (r22 and r23) with :doc:`r22_worst_paths`, and
+:doc:`r22_release_1_3` (r22 and r23) with :doc:`r22_worst_paths`,
+:doc:`r24_reserved_tracks`, and
 :doc:`rtl_freeze` with the starting utilization and outline of the freeze.
 
 In r05 the overflow is the diagnostic global route with three iterations on
@@ -88,4 +90,7 @@ placed design's global route (``make pictures``). In r22 the figures are
 sign-off's record run on the released design, built from synthesis; hold
 is the worst of both modes (fast corner), and the DRC count is sign-off's
 router check. r23 is r22's commit built again from synthesis on an empty
-build folder (runs/r22_release_1_3.rst).
+build folder (runs/r22_release_1_3.rst). r24 is r22 built again in the same
+way, and its figures are sign-off's (``record`` 21 of 21 against r22); its
+rule check counts the reserved met4 tracks over the whole outline: 339 of
+721 not free, all under the macros' met4 (runs/r24_reserved_tracks.rst).

@@ -19,18 +19,35 @@ in [doc/integration.rst](doc/integration.rst), and the review of the plan in
 ## Status
 
 Release 1.3 is run r22, built by the flow of commit 79b3533 with eight
-threads (the Makefile's default), and is **signed off**: its record run,
-`make signoff SIGNOFF_RECORD=1`, ended in SIGNOFF PASS with 30 items passed
-and every one of the project's own checks passed (19 of 19, each with its
-fault run), and its release run, `make signoff SIGNOFF_RELEASE=1`, ended in SIGNOFF
-PASS with 31 items passed (lock, frozen and levels not applicable; the
-lock was not compared in that checkout, which has no locked limits beside
-it, and `signoff lock` passes in the project's own checkout).
-Run r23, a clean checkout with an empty build folder running `make signoff`
-with no variables, ended in SIGNOFF PASS (31 items, the record's 21 figures
-and the committed models among them) with the own checks 19 of 19, and
-its views equal r22's, GDS and SPEF aside (runs/r22_release_1_3.rst). Nothing stands in
-`signoff/pending`. The runs were made on 2026-12-23.
+threads (the Makefile's default). It is **not signed off**: one
+manufacturability rule is missed. The rule reserves one met4 track in four,
+across the whole outline, for the chip's feedthroughs, and the rule check
+now counts it so, the macros' own met4 included. In run r24, r22's flow
+built again from synthesis on an empty build folder, 339 of the 721
+reserved tracks are not free over the full height, every one because the
+SRAMs' own met4 covers the three macro columns; the block's own met4 closes
+no other track, and 382 tracks are free in four ranges (doc/integration.rst,
+Routing over the block; runs/r24_reserved_tracks.rst). The kit's SRAM covers
+its outline with met4, so no placement of these macros meets the rule.
+
+For sign-off this means: the miss stands in `signoff/pending` (own check
+`rules`), and so does sign-off's `[[fault]]` with the wire planted on a
+reserved track, which needs the check to pass on the design first; the
+project's own fault run `rules_reserved_fault` shows the count rising from
+339 to 340 with the planted wire named. `make signoff` therefore ends in
+SIGNOFF OPEN, not SIGNOFF PASS, and a release run (`SIGNOFF_RELEASE=1`),
+under which nothing may be open, cannot pass while the rule is missed.
+In r24 sign-off ended in SIGNOFF OPEN (31 items passed, `faults` open,
+the record's 21 figures within their bands of r22's) and the project's own
+checks passed 18 with `rules` open; every other target is met, with r22's
+figures and views (runs/r24_reserved_tracks.rst).
+
+Release 1.3's record and release runs (r22) ended in SIGNOFF PASS (30 and 31
+items) with the own checks 19 of 19, and run r23, a clean rebuild, in
+SIGNOFF PASS (31 items) with r22's view checksums (GDS and SPEF aside;
+runs/r22_release_1_3.rst). Their rule check judged the reserved tracks
+outside the macro outlines only, so their PASS does not cover the rule as
+the specification states it. The runs were made on 2026-12-23.
 
 Release 1.3 keeps XOR2 and XNOR2 cells in every module (`SYNTH_XOR_MODULES
 = *`, the default again), chosen on its figures against the GF-multiplier
@@ -46,7 +63,8 @@ lines and branches) runs in CI, and every later RTL change names the report,
 review row or failing test that needs it. No RTL changed since.
 
 Targets against what has been measured. Run r22 is the design that the flow
-of commit 79b3533 builds. A figure without extracted parasitics is an
+of commit 79b3533 builds, and run r24 is the same design built again (r22's
+views and record figures). A figure without extracted parasitics is an
 estimate, and so is every figure that rests on the SRAMs' typical-only view.
 
 | Target | Specification | Measured | Run | State |
@@ -69,11 +87,11 @@ estimate, and so is every figure that rests on the SRAMs' typical-only view.
 | Slew, capacitance at ss | within limits | no pin over a limit at any corner | r22 sign-off | met |
 | Static IR drop | <= 3% per rail | passes with ideal supplies at the met5 pins; the macros' power is an estimate | r22 sign-off | met as an estimate |
 | Idle power | <= 15% of full load | 4.90% (2.236 mW against 45.599 mW), gate-level workload on the final netlist with the flow's typical extraction; no glitch power | r22, `scripts/idle_power.sh` | met |
-| Rule counts | 0 each | reserved met4 0 outside the macros, padding 0, clock layers 0; sign-off's `[[fault]]` with the planted wire fails the check | r22, `scripts/check_rules.sh` | met |
+| Rule counts | 0 each | reserved met4 339 (of 721 tracks, not free over the full height: the SRAMs' met4 over the macro columns; 382 free), padding 0, clock layers 0; a wire planted on a reserved track and a met2 detour on a clock trunk each raise their count by one (`scripts/check_rules_fault.sh`) | r24, `scripts/check_rules.sh` | **not met**: reserved met4 (signoff/pending) |
 | Scan | 8 chains balanced to one flop | 922 to 923 shift cycles on each of 8 chains of the final netlist, every SCE on `scan_en` | r22, `scripts/scan_shift.py` | met |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | sign-off function checks | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off function checks | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (30 passed); release run SIGNOFF PASS under `--release` (31 passed) | r22 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 31 passed, `faults` open (the planted-wire fault, which needs the rule check to pass on the design); r22's SIGNOFF PASS (record run 30, release run 31) was under the rule check that judged met4 outside the macros only | r24 | **not met** (signoff/pending) |
 
 ### Known weaknesses
 
@@ -98,8 +116,9 @@ These were found while the checks were written or run, and stand until fixed:
 * Global-route hold repair runs on placement parasitics with a 0.2 ns margin and placed 3,425 hold buffers in r13; r14 to r16 have the same global routes, and the counts of r21 and r22 were not read.
 * The synthesis stamp holds `NUM_CORES`, so a `make` in the same build folder with another thread count synthesizes again and rebuilds every stage after it by date, though the netlist does not change (r21: two threads and eight gave the same netlist byte for byte). Keep one thread count to a build folder; the Makefile's default, eight, is the thread count of Release 1.3 (review row R55).
 * The skew trim's port pass (review row R60) swaps a port leaf's `clkbuf_2` delay cell for a wider `clkdlybuf4s15_1` and legalizes it with every other cell locked; along the full east edge the five cells of r22 went 63 to 111 um from their leaves, and the added wire made `u_hd_out/hd_data[28]` the latest register (3.551 ns, +0.306 ns from the mean). The pass judges the swap before the move, and no repair runs after it; sign-off judges the result.
+* The reserved met4 rule is missed over the three macro columns (339 of 721 tracks, r24; review row R61), and sign-off's `[[fault]]` with the planted wire stays open with it, so the planted-wire proof rests on the own fault run `rules_reserved_fault`.
 * The ECO's SRAM antenna step prints nothing when the antenna check finds no violation (r22's second and third rounds), the one closure step that is silent when it acts on nothing (review row R57).
-* The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes four times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/check_rules.tcl`, `scripts/handoff/integration_figures.tcl`); the reserved-track test is written twice. `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13. The antenna repair step (padding, `repair_antennas`, diode moves, placement check) is written three times, in `flow/detail_route.tcl`, `flow/eco.tcl` and `flow/antenna_rounds.tcl`, and the hold of every net but the trunks twice in `flow/route_held.tcl` (`route_trunks`, `lift_trunks`); they stay so, since a shared procedure in a file that the earlier stages read would rebuild their stages. `flow/macro_antenna.tcl` has a `driver_of` procedure that `flow/skew_trim.tcl` also writes (`driver_inst`).
+* The search for the clock trunk nets is written twice, in `flow/global_route.tcl` and in `rules/clock_trunks.tcl` (shared by the rule check and the route stages), and the walk over a routed wire's shapes three times (`flow/route_held.tcl`, `flow/views.tcl`, `rules/reserved_tracks.tcl`, which the rule check and the integration figures share); the reserved-track test is written twice, `on_reserved_track` in `rules/sbd_rules.tcl` (floorplan stage and floorplan check) and `reserved_tracks::entered` in `rules/reserved_tracks.tcl` (rule check and integration figures). `flow/global_route.tcl` keeps its copy so that the stages up to `9_grt` stay those of r13. The antenna repair step (padding, `repair_antennas`, diode moves, placement check) is written three times, in `flow/detail_route.tcl`, `flow/eco.tcl` and `flow/antenna_rounds.tcl`, and the hold of every net but the trunks twice in `flow/route_held.tcl` (`route_trunks`, `lift_trunks`); they stay so, since a shared procedure in a file that the earlier stages read would rebuild their stages. `flow/macro_antenna.tcl` has a `driver_of` procedure that `flow/skew_trim.tcl` also writes (`driver_inst`).
 
 ## Release 1.3
 
@@ -113,7 +132,9 @@ fault run, and `signoff/pending` is empty. Run r23 rebuilt the same commit
 from a clean checkout and an empty build folder with `make signoff` and no
 variables: SIGNOFF PASS (31 items), the project's own checks 19 of 19, the
 same sign-off figures as r22 and the same view checksums, GDS and SPEF
-aside (they carry dates). The runs were made on 2026-12-23.
+aside (they carry dates). The runs were made on 2026-12-23. Their rule
+check judged the reserved met4 tracks outside the macro outlines only; over
+the whole outline the rule is missed (see Status).
 
 Against Release 1.2 (run r21), from the same RTL, limits and bench:
 
