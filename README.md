@@ -179,7 +179,11 @@ the two reports as built, as the headers in `handoff/` give them):
 | `rules.rpt` | `0e5091dbd37ad6a52595d1cdc5fc63863ae73b342bbcdafa6c9bf4c916f03adb` |
 | `idle_power.rpt` | `d51e56a198ca296b976c0ac615088b99d1a0b7b09377b6542127cd82fae789d9` |
 
-The GDS and SPEF carry dates, so their checksums are this build's.
+The GDS and SPEF carry dates, so their checksums are this build's. The
+committed `handoff/rules.rpt` is run r24's, from the rule check over the
+whole outline (sha256 of the report as built
+`b6d0a8de4180694f1ec661bd3de8a0727d9d44047ca754fea93008b1a732ac42`); r24's
+other views equal r22's above, GDS and SPEF aside.
 
 ## Release 1.2
 
@@ -300,7 +304,7 @@ committed models with those just built.
 | `sbd.v` | netlist |
 | `sbd.spef` | parasitics from the flow's typical extraction |
 | `sbd_func.sdc`, `sbd_shift.sdc` | constraints of each mode as applied to the routed design |
-| `rules.rpt`, `idle_power.rpt` | rule report and idle-power report of the final database |
+| `rules.rpt`, `idle_power.rpt` | rule report (reserved met4 counted over the whole outline) and idle-power report of the final database |
 | `SHA256SUMS` | checksums of every view |
 
 ## Tools
